@@ -1,0 +1,33 @@
+// ----------------------------------------------------------------------------
+// fakeregfile_64x64.v - simulation model of the 64x64 register file macro
+// ----------------------------------------------------------------------------
+
+// A read of the word written on the same edge returns the old word. The read
+// data holds between reads. Contents are not initialised.
+module fakeregfile_64x64 (
+    input  wire        rclk,
+    input  wire        ren_in,
+    input  wire [5:0]  raddr_in,
+    output reg  [63:0] rdata_out,
+    input  wire        wclk,
+    input  wire        wen_in,
+    input  wire [5:0]  waddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in
+);
+
+    reg [63:0] words [0:63];
+
+    always @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= words[raddr_in];
+        end
+    end
+
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            words[waddr_in] <= (words[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+endmodule

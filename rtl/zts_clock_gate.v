@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------------
+// zts_clock_gate.v - integrated clock gate with test enable
+// ----------------------------------------------------------------------------
+
+module zts_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    ICGx1_ASAP7_75t_R cell (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule

@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------------
+// zts_sram_sp_128x64.v - 128x64 single-port memory wrapper
+// ----------------------------------------------------------------------------
+
+module zts_sram_sp_128x64 (
+    input  wire        clk,
+    input  wire        enable,
+    input  wire        write_enable,
+    input  wire [6:0]  address,
+    input  wire [63:0] write_data,
+    output wire [63:0] read_data
+);
+
+    fakeram7_128x64 memory (
+        .clk     (clk),
+        .ce_in   (enable),
+        .we_in   (write_enable),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule
