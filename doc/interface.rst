@@ -355,8 +355,9 @@ Flush while traffic is running                    Accepted records finish first 
 ------------------
 
 The slave takes 32-bit accesses (``ahb_hsize`` = 2) to word-aligned
-addresses. An access of another size gets an ERROR response (two cycles,
-``ahb_hresp`` high, ``ahb_hreadyout`` low then high). Addresses not in the
+addresses. An access of another size, or to an address with ``ahb_haddr[1:0]``
+not zero, gets an ERROR response (two cycles, ``ahb_hresp`` high,
+``ahb_hreadyout`` low then high). Addresses not in the
 register map read as zero and ignore writes with an OKAY response. An
 address phase is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` are high, also while the slave is in reset. Its data phase is
@@ -364,10 +365,12 @@ extended with ``ahb_hreadyout`` low until the slave has left reset, and the
 access is then performed. While the slave is in reset ``ahb_hreadyout`` is
 low.
 
-Registers in the core (status and counters) are read through a handshake
-with ``clk``, with wait states until the value arrives. While the core is in
-reset, an access to them gets an ERROR response, and a handshake in progress
-when the core enters reset is ended with an ERROR response.
+Registers in the core (``STATUS`` bits 1 to 3 and the counters) are read
+through a handshake with ``clk``, with wait states until the value arrives.
+While the core is in reset, an access to a counter gets an ERROR response, a
+read of ``STATUS`` returns 1 (core in reset) without a handshake, and a
+handshake in progress when the core enters reset is ended with an ERROR
+response.
 
 5.2 Register map
 ----------------
@@ -396,8 +399,11 @@ Address Name             Type  Contents
 ``STATUS`` bit 0 is read in ``hclk`` and needs no handshake. ``STATUS`` bits 1
 to 3 come from the core. Flush done is set when a flush ends and cleared when
 the next one starts. A write to ``CONTROL`` reaches the core through a
-handshake. The write is complete on the bus at once, and a second write
-while the first is still being sent is sent after it.
+handshake. The write is complete on the bus at once. Writes that arrive
+while one is still being sent are merged into one, in which the last prefetch
+enable holds and a flush bit in any of them starts one flush. A flush written
+while the core is in reset is dropped. A write whose data phase is under way
+when ``hresetn`` falls may or may not take effect.
 
 5.3 Flush
 ---------

@@ -9,7 +9,7 @@ module zts_clock_gate (
     output wire gated_clk
 );
 
-    ICGx1_ASAP7_75t_R cell (
+    ICGx1_ASAP7_75t_R u_cell (
         .CLK  (clk),
         .ENA  (enable),
         .SE   (test_enable),

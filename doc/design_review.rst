@@ -1,0 +1,88 @@
+==============================
+Casablanca-ZTS design review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time by reading the plan against the
+requirements. Each finding below gives the failing case, its severity, the fix
+now in the specification, and the bench run or flow run that covers it. A
+finding stays open until its covering run passes. Bench runs are named as
+``signoff`` names them (``test=NAME``).
+
+1.1 First review
+----------------
+
+The findings of the first review are listed below.
+
+====== ======== ================================================ ================================================ ==========================
+ID     Severity Failing case                                     Fix                                              Covered by
+====== ======== ================================================ ================================================ ==========================
+DR-01  High     A lookup matches a tracker entry whose last      Entries are freed at their last completion and   ``test=hazards``,
+                completion arrives before the lookup reaches     the completion broadcast marks every lookup in   pipeline model
+                the release window; the entry is freed and the   flight that matched the entry as ready
+                lookup waits forever
+DR-02  High     Two misses in one set in consecutive records     Each bank forwards every written word into the   ``test=hazards``,
+                each write a two-way word read before the        in-flight lookups of that set and builds writes  pipeline model
+                other's write, so one tag is lost                from the forwarded word; allocations in flight
+                                                                 are counted in pipeline advances
+DR-03  High     A metadata fetch is answered before a            The acknowledgement returns the written format;  ``test=hazards``,
+                write-back of a tile of its line is applied,     a fetch waits while any tile of its line has an  message model
+                so the line is installed with an old format      unacknowledged write-back; one fetch per line;
+                                                                 an acknowledgement during a fetch is applied at
+                                                                 install
+DR-04  High     Retires that set line state need a               Dirty bits in flops beside each bank; tag words  ``test=workload``
+                read-modify-write of a two-way word, halving     written only at allocation, flush and the sweep  (``hit_lookups_per_cycle``)
+                hit throughput
+DR-05  High     ``dt_token_ready`` on the output register alone  Two-entry output buffer; ready enables only it   ``test=tokens``
+                halves token rate or loses tokens
+DR-06  High     A cold metadata line makes a tracker entry live  Metadata prefetch probes at ingress with a       ``test=workload``
+                two round trips                                  recent-line filter and an eight-entry fetch      (``miss_sectors_per_cycle``)
+                                                                 table
+DR-07  High     A format-0 fill gets no completion and never     A format-0 fill completes without requests once  ``test=hazards``
+                completes                                        its write-back holds are clear
+DR-08  High     Tag and metadata words survive reset, so the     256-cycle sweep after ``rst_n`` with             four-state reset run,
+                first lookup can hit on stale contents           ``rast_ready`` low                               ``test=reset_core``
+DR-09  High     A reset of ``clk`` alone lets old returns land   ``rst_n`` is the partition's shared core reset;  ``test=reset_core``,
+                on new allocations                               stale returns are dropped and counted            ``test=stale``
+DR-10  Medium   The fabric side cannot see a core reset, and a   Core reset state synchronized into ``hclk``;     ``test=reset_core``,
+                transfer just after ``hresetn`` is dropped       ERROR during a core reset; configuration sent    ``test=reset_fabric``,
+                                                                 again after either reset                         ``test=resets``
+DR-11  Medium   Sixteen write-back entries held for a            The specification states the 45-cycle            ``test=workload``
+                200-cycle acknowledgement cap the miss rate      acknowledgement latency that 16 entries cover
+DR-12  Medium   The bands of the floorplan could not hold        Token table, release window and pin match in     floorplan check,
+                their units and the cell estimate was low        the centre; core resized from synthesis          placed utilization
+DR-13  Medium   The stage budget left out skew and derate, and   800 ps stage budget; victim choice at edge 7     placed timing at SS,
+                port registers could be 80 ps apart              and tag write at edge 8; port registers          port skew at sign-off
+                                                                 balanced as one group
+====== ======== ================================================ ================================================ ==========================
+
+1.2 Second review
+-----------------
+
+The cases of the second review are listed below with their settlement.
+
+====== ======== ================================================ ================================================ ==========================
+ID     Severity Failing case                                     Fix                                              Covered by
+====== ======== ================================================ ================================================ ==========================
+R2-1   High     A format-0 fill evicting a dirty victim whose    Both write-back holds apply to every miss,       ``test=hazards``
+                write-back waits lets the depth test write the   format 0 included; a fill held on its own
+                slot before L2 copies the victim out; a tile     tile's write-back takes the format from the
+                missed again before its acknowledgement uses a   acknowledgement
+                stale format
+R2-2   High     The fill request does not say which way          The request carries the slot                     every bench run (data
+                receives the data                                                                                 array checked by slot)
+R2-3   Medium   A flush leaves stale formats in the metadata     The flush waits for fetches in flight and then   ``test=flush``
+                cache                                            invalidates every metadata line and the probe
+                                                                 filter
+R2-4   High     A miss whose metadata probe was dropped waits    A miss whose line is absent with no fetch        ``test=hazards``
+                for a fetch that nobody started                  pending starts the fetch, ahead of probes
+R2-5   Medium   An AHB address phase taken while the slave is    Address phases are captured in reset and their   ``test=reset_fabric``
+                still in reset completes with OKAY and is lost   data phase is held until the slave leaves reset
+R2-6   High     The tracker's own cycles put miss throughput     At most four cycles beyond the round trip:       ``test=workload``
+                below 0.625 sectors a cycle                      format known before allocation, first request
+                                                                 the next cycle, entry freed at its last
+                                                                 completion
+====== ======== ================================================ ================================================ ==========================
