@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# floorplan_bad.tcl - placed zts with floorplan faults for the check
+# ----------------------------------------------------------------------------
+
+# Usage: ZTS_DB=placed.odb ZTS_BAD=bad.odb openroad -exit tests/cases/floorplan_bad.tcl
+# The floorplan check must fail on macro_orientation, reserved_tracks and
+# scan_flops for the database this writes.
+
+read_db $::env(ZTS_DB)
+set block [ord::get_db_block]
+
+# West tag macro turned to face the west edge
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_128x64" && [regexp {u_bank0} [$inst getName]]} {
+        set box [$inst getBBox]
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus LOCKED
+        break
+    }
+}
+
+# One reserved track opened
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+        odb::dbObstruction_destroy $obstruction
+        break
+    }
+}
+
+# One scan flop with its scan pins left open
+foreach inst [$block getInsts] {
+    if {![regexp {^SDFHx1_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt]} continue
+    [$inst findITerm SE] disconnect
+    [$inst findITerm SI] disconnect
+    break
+}
+
+write_db $::env(ZTS_BAD)
