@@ -1,0 +1,635 @@
+=================================
+Casablanca-ZTS specification
+=================================
+
+1 Function
+==========
+
+The ``zts`` block schedules the depth tiles of one render-output partition's
+depth cache. Coverage records from the coarse rasterizer are queued in a
+lookahead queue of 256 records and looked up in order, four tiles a cycle, in
+a tag store of four banks. A tile that is not resident is given a way of its
+set, its victim is written back to L2 when dirty, and its sectors are
+fetched from L2 by a fill tracker, with the number of sectors taken from a
+metadata cache of compression formats. A release unit hands one tile-ready
+token per record to the depth test, in record order, and applies the retire
+notices that come back. The data of the tiles stays in the depth cache's data
+array outside the block, so the block handles tags, slots, formats and
+tokens only.
+
+What is seen at the ports is given in the Casablanca-ZTS interface. This
+document gives the design behind it: the pipeline, its tables, the rules it
+keeps and its sizes. The units are the modules in the table below, each
+instantiated once in ``zts`` under the instance name given, the tag bank four
+times.
+
+================ ============= =================== ===============================================
+Module           Instance      Memories            Function
+================ ============= =================== ===============================================
+``zts_ingress``  ``u_ingress`` 2 x 128x64 1R1W     Rasterizer port, lookahead queue, bypass,
+                                                   metadata probes and probe filter
+``zts_split``    ``u_split``   none                Record to four tile addresses
+``zts_xbar``     ``u_xbar``    none                Tile to bank routing, record stages, bank to
+                                                   tile routing of the token
+``zts_tag_bank`` ``u_bank0``   2 x 128x64 SP each  128 sets x 4 ways, compare, read replay, 512
+                 to                                  dirty flops
+                 ``u_bank3``
+``zts_meta``     ``u_meta``    2 x 256x64 SP       Metadata cache, fetch table, acknowledgement
+                                                   updates
+``zts_tracker``  ``u_tracker`` 1 x 64x64 1R1W      Fill entries, five-port match, sector issue,
+                                                   credits, completions
+``zts_hazard``   ``u_hazard``  none                Miss sequencer, victim choice, write-back queue,
+                                                   holds, sweep and flush
+``zts_release``  ``u_release`` none                Release window, tokens, token table, pins,
+                                                   retire notices
+``zts_csr``      ``u_csr``     none                AHB-Lite slave, registers, counters
+================ ============= =================== ===============================================
+
+The memory wrappers are ``u_queue_even`` and ``u_queue_odd`` in
+``u_ingress``, ``u_way01`` and ``u_way23`` in each bank, ``u_meta_even`` and
+``u_meta_odd`` in ``u_meta`` and ``u_payload`` in ``u_tracker``. Every
+memory has its read data registered one cycle after the read, returns the old
+word on a read of the word written in the same cycle, holds its read data
+until the next access, and starts with unknown contents. A single-port
+memory that is written shows the old word of the written address on its read
+data, so a write also destroys the read data of an earlier read.
+
+2 Pipeline
+==========
+
+2.1 Hit path
+------------
+
+Edges are counted from the one that takes the record at the port (edge 1),
+and cycle n is the cycle after edge n. The table gives the work of each edge
+for a record whose tiles are all resident, on an idle block.
+
+==== =========== ==============================================================
+Edge Stage       Work
+==== =========== ==============================================================
+1    Ingress     Record into the port register; its metadata lines are checked
+                 against the probe filter
+2    Head        Record into the bypass register (queue empty) or queue read
+                 address captured; probe lines registered
+3    Split       Four tile addresses, covered bits, bank parity
+4    Tag read    Tiles routed to banks by parity; tag read address captured in
+                 both macros of each bank; lane addresses registered in the
+                 tracker
+5    Compare     Four-way compare of each bank; tracker match of the four lanes
+                 registered
+6    Insert      Record written into the release window, per bank: set, way,
+                 and the tracker entry of a fill still pending
+7    Token       Head record complete: token formed, token-table index taken,
+                 table entry written
+8    Output      Token into the two-entry output buffer, on ``dt_token``
+==== =========== ==============================================================
+
+The record is on the port in cycle 0 and its token on ``dt_token`` in cycle 8.
+With the queue holding records, the head stage reads the queue instead and
+the record takes one more cycle from its write to its read. Every stage takes
+one record a cycle, so a stream of hits runs at four lookups a cycle.
+
+2.2 Miss path
+-------------
+
+A lookup whose tag is not in any valid way of its set is a miss. A record
+with one or more misses stays in the compare stage while its misses are
+processed, one at a time in bank order, through the stages of the miss
+sequencer in ``u_hazard``: the format read, the commit register and a
+two-entry allocation queue. The table gives the edges for the first miss of a
+record.
+
+==== ============= ============================================================
+Edge Stage         Work
+==== ============= ============================================================
+5    Compare       Miss known; record held in the compare stage; metadata read
+                   address of the first miss captured, from the tag-read
+                   stage's compare of cycle 4; pins of the record's sets
+                   registered, found in cycle 4 for the tag-read stage
+6    Commit        Format, write-back holds and fetch state registered in the
+                   commit register; victim of each bank with a miss
+                   registered, and again in every later cycle while the
+                   record waits
+7    Tag write     Tag word written in the victim's macro; dirty flop of the
+                   slot cleared; a dirty victim's write-back entry created and
+                   loaded into the ``l2_wb`` buffer (on the port in cycle 7);
+                   miss moved into the allocation queue
+8    Allocate      Head of the allocation queue allocated, with its first
+                   sector request registered (on ``l2_req`` in cycle 8); with a
+                   dirty victim, not before the edge after its write-back
+                   request was taken (edge 9 at the earliest)
+a+1  Insert        Record written into the window at the edge after its last
+                   allocation, with the result of each miss; the next record
+                   enters the compare stage at the same edge
+==== ============= ============================================================
+
+The pin match, the victim choice and the tag write are separate stages, each
+starting from registers (DR-13). The pins are found for the compare stage's
+sets while its record has misses to place, and otherwise for the tag-read
+stage's sets, together with the lines of the record leaving the compare
+stage, so that they are registered when the next record arrives. This puts
+the victim choice at edge 6 and the tag write at edge 7, one edge earlier
+than the pipeline table of the Casablanca-ZTS architecture (section 4). A
+later miss of the record has its format read as soon as the commit register
+is free or written at the same edge, so it overlaps the earlier miss's
+commit and allocation.
+
+The victim is chosen among the four ways of the set from the words and
+dirty bits of the compare stage and the pins of the release unit. An invalid
+way is taken first (the lowest), else the first way that is not pinned,
+searched from a per-bank pointer that moves past each chosen way. When every
+way is pinned, the miss waits in the commit register and the block waits
+with it.
+
+The format comes, in this order of precedence, from the write-back queue
+(the tile's own write-back, acknowledged but not yet applied), from a hold on
+the tile's own write-back still unacknowledged, from the metadata cache, or
+from a pending fetch of the line. A line that is absent with no fetch pending
+gets a fetch-table entry at the edge that fills the commit register, ahead of
+probes. When the fetch table is full the format read is repeated until an
+entry is free.
+
+A miss with a known format of 0 and no hold takes no tracker entry: its tile
+is ready at once and its clear bit is set. Any other miss takes an entry. A
+miss whose format is known and nonzero and has no hold is allocated only in a
+cycle in which its first sector can be registered (a credit held, no sector
+of another fill or fetch request due that cycle), so the entry's life starts
+with its first request. A held miss is allocated without a request.
+
+2.3 Advance and stalls
+----------------------
+
+Each stage advances when the stage after it is empty or empties at the same
+edge. The conditions are these.
+
+- The compare stage empties into the window when its record has no miss
+  left and the window has a free entry (registered count below 32).
+- The tag-read stage moves into the compare stage only when the read data of
+  both macros is its own (see 2.4).
+- The split stage moves into the tag-read stage only at an edge without a tag
+  write.
+- The queue head moves into the split stage when the split stage moves on.
+- The token stage takes the window head when the head record is complete, a
+  token-table index is free and the token register is empty or moves on. The
+  token register moves into the output buffer when the buffer's registered
+  occupancy is below 2, and ``dt_token_ready`` controls only the buffer.
+
+A stream of hits therefore has no bubble. A record with misses holds the
+compare stage for the cycles of its misses, and the stages before it stop.
+Retire notices, completions, acknowledgements and credits are taken in every
+cycle, stalled or not.
+
+2.4 Replay, snooping and forwarding
+-----------------------------------
+
+Tag words are written only while a record with misses holds the compare
+stage, so the only lookup in flight behind it is the one in the tag-read
+stage. A write to either macro of a bank destroys that lookup's read data in
+the bank, so the bank marks the read stale and reads the lookup's set again
+at the next edge without a write. The replayed read returns every word that
+was written, so no lookup can compare against a word older than the last
+write of its set. This replay is the design's forwarding of written words
+into lookups in flight (DR-02). The last tag write of a record comes at least
+two edges before the record leaves the compare stage, so the replay is done
+by then and costs no cycle.
+
+The tracker match of the tag-read stage is evaluated in every cycle, also
+while it waits, and registered when it moves into the compare stage, so it
+sees every entry allocated before that edge.
+
+Every holder of a tracker entry index snoops the done channel in every cycle:
+the compare stage lanes, the miss results, and the window. The done channel
+is registered at the edge that frees the entry, from the registered
+completion of its last sector or from a held fill that completes with format
+0, and is valid for the cycle after that edge. A holder that sees its entry on
+the channel is ready at the next edge, and the window insert applies the
+channel to the record it moves, so every lookup that matched the entry is
+marked ready although the entry is freed at its last completion (DR-01). An
+entry freed at edge e is free in cycle e, so a tracker match in that cycle
+does not find it, and it is allocated again at edge e+1 at the earliest, so
+the channel never names an entry that holds a newer fill.
+
+The commit register and the allocation queue snoop the acknowledgement and
+install broadcasts of ``u_hazard`` and ``u_meta`` in the same way and apply
+them to the allocation made in that cycle, so a hold found at the format read
+that is cleared before the allocation is not carried into the tracker.
+
+3 Tables
+========
+
+3.1 Lookahead queue
+-------------------
+
+The queue holds 256 records, record k in macro k[0] at word k[7:1]
+(``u_queue_even`` and ``u_queue_odd``). Bits 45:0 of the record are stored
+and bits 63:46 are written 0. A write and a read pointer of 8 bits and a
+count of 9 bits are reset. A record is written at the edge after it was
+taken unless it bypasses the queue. It bypasses when the queue is empty and
+the head is free or moves on, and is then loaded into the bypass register.
+The head is the bypass register or the read data of one macro, selected by a
+registered flag. ``rast_ready`` is registered. It is high when the queue
+count is below 252, no sweep or flush is running or pending, the probe
+condition of 3.4 allows it, and the block is out of reset.
+
+3.2 Tag words and dirty flops
+-----------------------------
+
+Each bank holds 128 sets. Word s of ``u_way01`` holds ways 0 (bits 31:0) and
+1 (bits 63:32) of set s, and ``u_way23`` ways 2 and 3. The tag word has the
+fields below.
+
+=========== ========= ==========================================================
+Bits        Field     Meaning
+=========== ========= ==========================================================
+22:0        tag       ``{surface, tile_y[13:4], tile_x[13:5]}``
+23          valid     Way holds a tile
+25:24       format    Format known at allocation, 0 for a held fill; not read
+31:26       \-        Written 0
+=========== ========= ==========================================================
+
+A tag word is written at a miss's tag write, by the sweep and by the flush,
+always as a whole macro word built from the compare stage's copy of the
+other way. Each bank has 512 dirty flops, one per slot, in 16 groups of 32
+that each have their own clock gate. A retire notice sets the flop of each
+covered tile written by the record's quads, and a tag write clears the flop
+of its slot. The dirty flops are not reset. A dirty flop is read only for a
+valid way, and every valid way has had its flop cleared by the tag write
+that made it valid.
+
+3.3 Metadata cache and fetch table
+----------------------------------
+
+The metadata cache holds 512 lines, direct mapped. Line address L (29 bits)
+is held in macro L[0] (``u_meta_even`` or ``u_meta_odd``) at word
+``{L[15:12], L[4:1]}``, so that a region of 32 line columns by 16 line rows
+maps to distinct words. The word's fields are given below.
+
+=========== ========= ==========================================================
+Bits        Field     Meaning
+=========== ========= ==========================================================
+15:0        formats   Format of tile k of the line in bits 2k+1:2k
+35:16       tag       ``{L[28:16], L[11:5]}``
+36          valid     Line present
+63:37       \-        Written 0
+=========== ========= ==========================================================
+
+The fetch table has eight entries, at most one for each line. An entry is
+taken by a miss (first) or a probe and holds the line address, a sent flag,
+and for each of the line's eight tiles an override bit and format. It is
+released at its metadata completion, which writes the line with the fetched
+formats, each replaced by its override where the bit is set, and broadcasts
+the entry index and the formats for one cycle. Entries are offered for
+sending in turn from a pointer. An entry whose line has an unacknowledged
+write-back, or that would go out in a cycle in which a write-back entry is
+created, is passed over.
+
+A write-back acknowledgement reaches the cache when its entry reaches the
+head of the write-back queue (3.6). It is written into the override of the
+line's fetch entry when there is one, and otherwise read, compared and
+written into the line, in the next cycle, when the line is present. The queue
+entry is released at the edge after that write. A format read before the
+release finds the queue entry (2.2), whose format is the one written, and a
+format read after it finds the line.
+
+Each macro takes one access a cycle, in this order of priority: install
+write, acknowledgement write, acknowledgement read, miss format read, probe
+read. A format read refused in one cycle goes ahead of an acknowledgement
+read in the next. An acknowledgement whose write meets an install in the
+same macro starts again.
+
+3.4 Probe filter
+----------------
+
+Each record taken names up to four metadata lines. The lines that no covered
+tile before it in the record shares, and that are not among the last four
+lines probed, are loaded into a probe register of four lines at edge 2,
+replacing whatever it held. One line a cycle is probed, when its macro is
+free, prefetch is enabled and the fetch table has a free entry. A probed line
+leaves the probe register and enters the filter at the next edge. The filter
+is a four-entry list of line addresses with valid bits that is cleared by
+reset and at the end of a flush. A probe that finds its line absent with no
+fetch pending takes a fetch entry. In a cycle in which a miss's format read
+result is checked it takes the second free entry, so that the miss can take
+the first, and the probe is dropped when only one entry is free. While
+prefetch is disabled the probe register is emptied without probes.
+
+``rast_ready`` is also held low while any fetch is pending and the probe
+register holds, or is about to hold, lines not yet probed, so that a record
+taken never overwrites lines still to be probed. With warm metadata no fetch
+is pending and the probes do not slow the port.
+
+3.5 Tracker entries and payload
+-------------------------------
+
+The tracker has ``TRACKER_ENTRIES`` entries (64). Each entry is a set of flops
+with the fields below, all reset but the address.
+
+================ ===== ===========================================================
+Field            Bits  Meaning
+================ ===== ===========================================================
+valid            1     Entry in use
+address          32    Tile address, matched by the five ports
+outstanding      4     Sectors requested and not returned
+issued           1     Every sector of the format requested
+format           2     Format, once known
+own hold         1     Waits for the acknowledgement of the tile's own write-back
+metadata hold    1     Waits for the install of fetch entry ``fetch``
+fetch            3     Fetch entry of the metadata hold
+issue            1     Ready to request its sectors through the payload
+zero             1     Completed with format 0, waits for the done channel
+================ ===== ===========================================================
+
+The payload macro (``u_payload``, 64x64 1R1W) holds each entry's tile address
+and slot, written at allocation and read when a held entry starts its
+sectors. With more than 64 entries the payload is a 128x64 macro. Entries are
+matched in one cycle against five addresses: the four tag-read lanes and the
+acknowledged tile of ``u_hazard``. An acknowledgement clears the own hold of
+every matching entry and gives it the acknowledged format.
+
+An entry is allocated at the lowest free index. It is freed at the edge
+after its last completion is registered, and can be allocated again from the
+next edge. A held entry that gets format 0 is freed through the done channel
+with its clear flag.
+
+Sector requests go out one a cycle, on a credit each, in this order of
+priority: the next sector of the entry being issued (the burst register), the
+first sector of a held entry read from the payload, a metadata fetch, the
+first sector of an allocation. Credits start at ``REQUEST_CREDITS`` (16) and
+each ``l2_req_credit`` cycle returns one.
+
+3.6 Write-back queue
+--------------------
+
+The write-back queue has 16 entries in a ring with three reset pointers:
+create, send and release. An entry holds the victim's tile address and slot
+and the flags valid, sent, acknowledged and superseded, with the
+acknowledged format. It is created at a dirty victim's tag write (or by the
+flush), offered on ``l2_wb`` in creation order through a two-entry output
+buffer that only ``l2_wb_ready`` controls, marked sent when taken, and marked
+acknowledged by its acknowledgement. The release pointer moves over the head
+entry at the edge after its acknowledged format has been applied to the
+metadata cache (3.3). Creating an entry for tile V marks every older entry
+for V superseded, so that the format check of a miss finds at most one
+entry for a tile.
+
+3.7 Release window
+------------------
+
+The release window is a ring of 32 records, written at insert and read at the
+head. Each record holds its sequence number, mask and bank parity, and for
+each bank the fields below.
+
+================ ===== ===========================================================
+Field            Bits  Meaning
+================ ===== ===========================================================
+covered          1     Record covers a tile in this bank
+set              7     Set of the tile
+way              2     Way of the tile
+pending          1     Waits for tracker entry ``entry``
+entry            7     Tracker entry of the fill
+allocator        1     Record's own miss allocated the entry
+clear            1     Fill had format 0 for this record
+================ ===== ===========================================================
+
+A pending tile becomes ready when its entry appears on the done channel, and
+an allocator tile takes the channel's clear flag. The head record is complete
+when no covered tile is pending.
+
+3.8 Token table and pins
+------------------------
+
+The token table has 64 entries. An entry holds the record's bank parity and,
+per bank, the covered bit, the set and the way, and is valid from the edge at which its token is formed
+until the retire notice is applied. A free entry is taken from a priority
+encoder over the valid bits. A retire notice is registered at the port,
+looked up in the next cycle, and applied at the edge after that: the dirty
+flops of the covered tiles whose dirty bit is set are set, and the entry is
+freed, at the same edge, so that no victim choice sees the slot unpinned and
+still clean. A stale notice (4.2) is dropped and counted.
+
+A slot is pinned while a valid window record or token-table entry holds it
+with its bank, set and way. A record enters the window only after all its
+misses are allocated, so a line that is filling is always pinned. The pins
+of a bank are found for one set of that bank (2.2), as four bits, from 96
+comparisons of 7 bits, and registered.
+
+3.9 Output buffers and port registers
+-------------------------------------
+
+Every input port goes into a flop at the edge, and every output port comes
+from one. The exceptions are ``dt_token_ready`` and ``l2_wb_ready``, which
+control only their output buffers, and ``rast_valid``, which is qualified by
+``rast_ready`` ahead of its flop. The token and write-back outputs each come from a two-entry buffer
+whose head is the output register. The request, completion, credit,
+acknowledgement and retire ports have one register each.
+
+4 Protocol rules and decisions
+==============================
+
+4.1 Rules kept
+--------------
+
+The block keeps the rules below.
+
+- A slot is never chosen as a victim while it is pinned. A line that is
+  filling belongs to a record in the window or the token table, and so is
+  pinned, or to the record in the compare stage, whose other misses are in
+  other banks.
+- No sector of a fill is requested before the write-back request of the
+  victim in its slot has been taken.
+- A fill of a tile whose own write-back is unacknowledged waits for the
+  acknowledgement and uses its format, format 0 included.
+- A metadata fetch is not sent while a tile of its line has an
+  unacknowledged write-back. An acknowledgement during a fetch is kept in the
+  fetch entry and installed over the fetched format.
+- A format-0 fill with no hold takes no entry. A held fill that ends with
+  format 0 completes without requests once its holds are clear.
+- Tokens leave in record order, one per record, when every covered tile is
+  ready.
+- Retire notices, completions and acknowledgements are taken one a cycle
+  each, in any cycle. A stale one is dropped and counted.
+
+4.2 Decisions
+-------------
+
+The interface leaves the outcomes below free, and the design fixes them as
+shown.
+
+================================================ ===============================================
+Case                                             Outcome in this design
+================================================ ===============================================
+Victim among several ways that are not pinned    Lowest invalid way, else the first unpinned
+                                                 way from a per-bank pointer that moves past
+                                                 each chosen way
+Dirty and clean ways both unpinned               No preference for clean ways
+Order of a record's misses                       Bank 0 to bank 3
+Order of write-back requests                     Order of the tag writes
+Fetch wanted by a probe and a miss in one cycle  The miss takes the lowest free entry and the
+                                                 probe the next one
+Sectors of one fill                              In order 0 to 3, on consecutive cycles while
+                                                 credits allow
+Requests wanting the port in one cycle           Next sector of the fill being issued, first
+                                                 sector of a held fill, metadata fetch, first
+                                                 sector of an allocation
+Token-table index                                Lowest free index
+Tracker entry                                    Lowest free index
+Retire notice and lookup of one line             The pin holds until the notice's edge
+================================================ ===============================================
+
+The design also fixes the points below.
+
+- A completion is stale when its kind is 2 or 3, when a kind-0 completion
+  names an entry that is free or a sector that is not outstanding, or when a
+  kind-1 completion names an entry above 7 or one that was not sent.
+- An acknowledgement is stale when its queue entry is free, not yet taken or
+  already acknowledged. A retire notice is stale when its index is not valid,
+  or repeats the index of the notice taken one cycle before.
+- Counter inputs lag their events: ``count_record`` is set in the cycle after
+  the record's port register, ``count_hits`` at the window insert, and
+  ``count_misses`` in the cycle after each allocation (format 0 included).
+- The distributed reset reaches the units after two synchronizer edges and
+  two tree edges, so ``dt_token_valid``, ``l2_req_valid``, ``l2_wb_valid`` and
+  ``rast_ready`` are low from the fifth rising edge after ``rst_n`` falls.
+- A flush started during the reset sweep is ignored, like one started during
+  a flush.
+- The format field of a tag word is written but not used.
+- A record with a zero mask passes every stage and gets its token like any
+  other record.
+
+4.3 Flush
+---------
+
+A flush runs the steps below in order.
+
+1. ``rast_ready`` falls at the edge after ``flush_start``. The block waits
+   until the queue, the pipeline, the window, the token register and buffer,
+   the token table and the tracker are empty, so every record taken has had
+   its token and its retire notice.
+2. For each set from 0 to 127, both macros of every bank are read, the 16
+   lines are visited in bank and way order, a write-back entry is created
+   for each valid dirty line (waiting while the queue is full), and the set is
+   written invalid in every bank.
+3. The block waits until the write-back queue is empty, which means that
+   every acknowledgement has been taken and applied, and the fetch table is
+   empty.
+4. Every metadata word is written invalid (256 cycles) and the probe filter
+   is cleared. ``flush_done`` is then set, ``flush_running`` cleared, and
+   ``rast_ready`` may rise.
+
+5 Stalls and bypasses as built
+==============================
+
+The stalls are those of 2.3, and the bypasses are the ones below. There are
+no others.
+
+- The queue bypass register at the head (3.1).
+- The first format read of a record is started from the tag-read stage's
+  compare at the edge that moves the record into the compare stage (edge 5).
+- The first sector of an allocation goes into the request register at the
+  allocation edge, without the payload.
+- The commit register and the allocation queue take acknowledgement and
+  install broadcasts of the same cycle (2.4).
+
+6 Sizes
+=======
+
+The sizes below come from a mapping of the RTL by Yosys to the ASAP7 RVT
+cells (``synth``, ``dfflibmap``, ``abc``), unit by unit, and are estimates until
+the flow's own synthesis. Mapped flat, the block has 66,600 cells, of which
+13,100 are flops, and 232 clock gates.
+
+=============== ======== ======== =================================================
+Unit            Cells    Flops    Main contents
+=============== ======== ======== =================================================
+``u_ingress``   1,790    330      Port and bypass registers, pointers, probe
+                                  register and filter
+``u_split``     320      75       Four tile addresses
+``u_xbar``      710      34       Routing, record stages
+``u_bank0-3``   3,560    710      Each: 512 dirty flops in 16 gated groups,
+                                  compare stage words, lane
+``u_meta``      3,990    530      Fetch table, three line comparators, update
+``u_tracker``   25,100   3,340    64 entries of 47 flops, five-port match,
+                                  request issue, credits
+``u_hazard``    11,600   1,420    Write-back queue (16 x 50 bits), three 16-entry
+                                  comparators, sequencer, victims, sweep and flush
+``u_release``   21,300   6,030    Window (32 records), token table (64), pins
+                                  (96 x 4 comparators), done channel snoop
+``u_csr``       1,360    330      AHB-Lite slave and counters
+=============== ======== ======== =================================================
+
+The sum of the units is larger than the flat figure because logic is shared
+across units only when mapped flat. The tracker's match is 320 comparators of
+32 bits. The release unit is the largest departure from the planned size:
+its window and table hold 5,800 flops, and every one of their 384 slots is
+compared with the compare stage's set in every cycle. The block is about
+40% above the planned 45,000 to 49,000 cells.
+
+7 Performance
+=============
+
+7.1 Hits
+--------
+
+A hit takes the edges of 2.1, 8 cycles from the port to ``dt_token``. Each
+stage takes one record a cycle and retires change only flops, so four lookups
+a cycle are sustained while the depth test is ready and returns its retire
+notices within about 40 cycles (the token table's 64 entries cover the
+tokens in flight).
+
+7.2 Misses
+----------
+
+Miss throughput is the number of entries times the sectors of a fill over the
+cycles that an entry is in use. An entry allocated at edge A with two sectors
+requests sector 0 in cycle A and sector 1 in cycle A+1. Sector 1's
+completion is on ``l2_cpl`` in cycle A+201 and in the completion register in
+cycle A+202. The entry is free from edge A+203, with the done channel valid
+in cycle A+203, and allocated again at edge A+204 at the earliest, so it is in
+use for 204 cycles per fill: four beyond the round trip, of which one is the
+completion port register, one the free and one the allocation. Sixty-four
+entries give 64 x 2 / 204 = 0.627 sectors a cycle, against the 0.625 goal.
+Reusing an entry at the edge that frees it would gain one cycle, but puts
+the completion's entry lookup, the allocation decision and the entry write
+into one stage, which does not fit 800 ps.
+
+This needs a miss ready to allocate whenever an entry is freed, which the
+miss sequencer provides only with a small margin. A two-sector fill holds the
+request port for two cycles, so allocations are at least two cycles apart. A
+dirty victim is allocated two edges after its tag write. A record of four
+misses with dirty victims therefore holds the compare stage for about 11
+cycles (edges 5 to 16), which gives 0.36 allocations a cycle against the
+0.3125 needed, and every gap in that supply leaves a freed entry idle, so the
+figure reached falls below the 0.627 of the entries alone. Records that cover fewer
+tiles, with hits among them, supply allocations at a lower rate.
+
+With cold metadata the fetch table bounds the miss rate. Eight entries that
+each live about 205 cycles fetch 0.039 lines a cycle, which covers 0.31
+tiles a cycle, or 0.62 sectors a cycle at two sectors a tile, only if every
+tile of every fetched line misses.
+
+The write-back queue entry lives from its creation to its release: one cycle
+to the request, the acknowledgement within 45 cycles of the request being
+taken, one cycle in the acknowledgement register, two for the update and one
+for the release, 50 cycles in all. Sixteen entries then cover 16 / 50 = 0.32
+evictions a cycle, just above the 0.3125 of the miss rate with every victim
+dirty.
+
+8 Control and status
+====================
+
+The control unit is described in its own section, to be added.
+
+9 Resets
+========
+
+Reset behaviour is described in its own section, to be added.
+
+10 Clocking
+===========
+
+Clocking is described in its own section, to be added.
+
+11 Floorplan
+============
+
+The floorplan is described in its own section, to be added.
