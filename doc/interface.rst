@@ -425,10 +425,13 @@ metadata cache and the probe filter. ``STATUS`` bit 3 is then set and
 ``rst_n`` is the partition's core reset. The rasterizer, the depth test and
 the partition's L2 interface are reset with it, so no completion,
 acknowledgement, credit or retire notice is outstanding across it. It must be
-held low for at least 16 ``clk`` cycles and 8 ``hclk`` cycles. While it is low
-and until the block's own reset ends, ``rast_ready``, ``dt_token_valid``,
-``l2_req_valid`` and ``l2_wb_valid`` are low and every input transfer is
-ignored. After it the block invalidates every tag and metadata word (SRAM
+held low for at least 16 ``clk`` cycles and 8 ``hclk`` cycles. ``rst_n`` reaches
+the core through a two-flop synchronizer and a registered distribution tree,
+so the block enters reset at the latest at the fifth rising edge of ``clk``
+after ``rst_n`` falls, and leaves it at the same count of edges after
+``rst_n`` rises. From that edge until the block's own reset ends,
+``rast_ready``, ``dt_token_valid``, ``l2_req_valid`` and ``l2_wb_valid`` are
+low and every input transfer is ignored. After it the block invalidates every tag and metadata word (SRAM
 contents survive reset), and ``rast_ready`` rises within 300 ``clk`` cycles
 of the rising edge of ``rst_n``. The configuration held in ``hclk`` is sent to
 the core again once the core has left reset.
