@@ -82,7 +82,7 @@ changed at run time.
 =================== ======= ====================================================
 Parameter           Value   Meaning
 =================== ======= ====================================================
-``TRACKER_ENTRIES`` 64      Fill tracker entries (48 to 96 allowed)
+``TRACKER_ENTRIES`` 48      Fill tracker entries (48 to 96 allowed)
 ``REQUEST_CREDITS`` 16      Request credits held after ``rst_n``
 =================== ======= ====================================================
 
@@ -463,13 +463,14 @@ Figure                          Goal       Conditions
 ``hit_lookups_per_cycle``       4.0        Every tile resident, every retire
                                            setting dirty bits
 ``hit_latency_cycles``          at most 8  Record cycle to token cycle, idle block
-``miss_sectors_per_cycle``      0.625      Every tile missing, two sectors a fill
+``miss_sectors_per_cycle``      0.469      Every tile missing, two sectors a fill
                                            on average, 200-cycle round trip,
                                            every victim dirty
-``tracker_entries``             64         ``TRACKER_ENTRIES``
+``tracker_entries``             48         ``TRACKER_ENTRIES``
 =============================== ========== =====================================
 
-The round trip is counted from the cycle in which a request is on ``l2_req``
+The miss goal is 0.625 sectors a cycle for 64 entries, scaled to
+``TRACKER_ENTRIES``. The round trip is counted from the cycle in which a request is on ``l2_req``
 to the cycle in which its completion is on ``l2_cpl``. The 16-entry
 write-back queue keeps the miss rate with every victim dirty when each
 acknowledgement returns within 45 cycles of its request being taken.

@@ -145,9 +145,12 @@ The format comes, in this order of precedence, from the write-back queue
 (the tile's own write-back, acknowledged but not yet applied), from a hold on
 the tile's own write-back still unacknowledged, from the metadata cache, or
 from a pending fetch of the line. A line that is absent with no fetch pending
-gets a fetch-table entry at the edge that fills the commit register, ahead of
-probes. When the fetch table is full the format read is repeated until an
-entry is free.
+gets a fetch-table entry at the edge that fills the commit register, the
+lowest entry that is neither valid nor reserved by a probe (3.4). When there
+is none, the format read is repeated until an entry is free. This applies
+whenever the line is absent with no fetch pending, also when the tile's own
+write-back gives the format, so that the write-back queue's match does not
+reach the load enable of the commit register.
 
 A miss with a known format of 0 and no hold takes no tracker entry: its tile
 is ready at once and its clear bit is set. Any other miss takes an entry. A
@@ -204,10 +207,17 @@ completion of its last sector or from a held fill that completes with format
 0, and is valid for the cycle after that edge. A holder that sees its entry on
 the channel is ready at the next edge, and the window insert applies the
 channel to the record it moves, so every lookup that matched the entry is
-marked ready although the entry is freed at its last completion (DR-01). An
-entry freed at edge e is free in cycle e, so a tracker match in that cycle
-does not find it, and it is allocated again at edge e+1 at the earliest, so
-the channel never names an entry that holds a newer fill.
+marked ready although the entry is freed at its last completion (DR-01).
+
+When no entry is free, an entry freed by its last completion at edge e is
+allocated again at the same edge (3.5), so in cycle e the channel names the
+old fill while the entry holds the new one. Every other holder that snoops
+in cycle e took the index from a tracker match of cycle e-1 or earlier, which
+saw the old fill, and a tracker match of cycle e sees the new fill but is
+registered at edge e+1, after the channel has gone. The one holder of the new
+fill in cycle e is the miss result loaded at edge e, and it ignores the
+channel in that cycle. A freed entry that is not taken at once stays free in
+cycle e, and a tracker match in that cycle does not find it.
 
 The commit register and the allocation queue snoop the acknowledgement and
 install broadcasts of ``u_hazard`` and ``u_meta`` in the same way and apply
@@ -274,7 +284,7 @@ Bits        Field     Meaning
 =========== ========= ==========================================================
 
 The fetch table has eight entries, at most one for each line. An entry is
-taken by a miss (first) or a probe and holds the line address, a sent flag,
+taken by a miss or a probe and holds the line address, a sent flag,
 and for each of the line's eight tiles an override bit and format. It is
 released at its metadata completion, which writes the line with the fetched
 formats, each replaced by its override where the bit is set, and broadcasts
@@ -292,9 +302,11 @@ release finds the queue entry (2.2), whose format is the one written, and a
 format read after it finds the line.
 
 Each macro takes one access a cycle, in this order of priority: install
-write, acknowledgement write, acknowledgement read, miss format read, probe
-read. A format read refused in one cycle goes ahead of an acknowledgement
-read in the next. An acknowledgement whose write meets an install in the
+write, acknowledgement write, miss format read, acknowledgement read, probe
+read. An acknowledgement read refused in one cycle goes ahead of a format
+read in the next. The format read is served first because a miss waiting for
+its format holds the miss sequencer, while an acknowledgement waits only at
+the head of the write-back queue. An acknowledgement whose write meets an install in the
 same macro starts again.
 
 3.4 Probe filter
@@ -304,13 +316,19 @@ Each record taken names up to four metadata lines. The lines that no covered
 tile before it in the record shares, and that are not among the last four
 lines probed, are loaded into a probe register of four lines at edge 2,
 replacing whatever it held. One line a cycle is probed, when its macro is
-free, prefetch is enabled and the fetch table has a free entry. A probed line
-leaves the probe register and enters the filter at the next edge. The filter
-is a four-entry list of line addresses with valid bits that is cleared by
-reset and at the end of a flush. A probe that finds its line absent with no
-fetch pending takes a fetch entry. In a cycle in which a miss's format read
-result is checked it takes the second free entry, so that the miss can take
-the first, and the probe is dropped when only one entry is free. While
+free, prefetch is enabled and the fetch table has an entry for it. A probed
+line leaves the probe register and enters the filter at the next edge. The
+filter is a four-entry list of line addresses with valid bits that is cleared
+by reset and at the end of a flush.
+
+A probe reserves a fetch entry at the edge of its macro read: the lowest
+entry that is neither valid nor reserved, or the second such entry in a cycle
+in which a miss's format read result is checked, since that miss may take
+the lowest at the same edge. A line is not probed while no such entry exists,
+so it stays in the probe register. In the next cycle the probe's check either
+fills the reserved entry, when the line is absent with no fetch pending, or
+lets it go. A line loaded into the probe register is therefore always
+probed, and never dropped for want of an entry. While
 prefetch is disabled the probe register is emptied without probes.
 
 ``rast_ready`` is also held low while any fetch is pending and the probe
@@ -321,7 +339,7 @@ is pending and the probes do not slow the port.
 3.5 Tracker entries and payload
 -------------------------------
 
-The tracker has ``TRACKER_ENTRIES`` entries (64). Each entry is a set of flops
+The tracker has ``TRACKER_ENTRIES`` entries (48). Each entry is a set of flops
 with the fields below, all reset but the address.
 
 ================ ===== ===========================================================
@@ -346,9 +364,11 @@ matched in one cycle against five addresses: the four tag-read lanes and the
 acknowledged tile of ``u_hazard``. An acknowledgement clears the own hold of
 every matching entry and gives it the acknowledged format.
 
-An entry is allocated at the lowest free index. It is freed at the edge
-after its last completion is registered, and can be allocated again from the
-next edge. A held entry that gets format 0 is freed through the done channel
+An entry is freed at the edge after its last completion is registered. An
+allocation takes the lowest free index, and when no entry is free it takes
+the entry that a last completion frees at the same edge, so that a full
+tracker loses no cycle between two fills of an entry (2.4). The entry's
+update at that edge is the allocation's. A held entry that gets format 0 is freed through the done channel
 with its clear flag.
 
 Sector requests go out one a cycle, on a credit each, in this order of
@@ -464,15 +484,17 @@ Victim among several ways that are not pinned    Lowest invalid way, else the fi
 Dirty and clean ways both unpinned               No preference for clean ways
 Order of a record's misses                       Bank 0 to bank 3
 Order of write-back requests                     Order of the tag writes
-Fetch wanted by a probe and a miss in one cycle  The miss takes the lowest free entry and the
-                                                 probe the next one
+Fetch wanted by a probe and a miss in one cycle  The probe's entry is reserved at its read,
+                                                 the second free one when a miss may take the
+                                                 lowest at that edge
 Sectors of one fill                              In order 0 to 3, on consecutive cycles while
                                                  credits allow
 Requests wanting the port in one cycle           Next sector of the fill being issued, first
                                                  sector of a held fill, metadata fetch, first
                                                  sector of an allocation
 Token-table index                                Lowest free index
-Tracker entry                                    Lowest free index
+Tracker entry                                    Lowest free index, else the entry freed by a
+                                                 last completion at the same edge
 Retire notice and lookup of one line             The pin holds until the notice's edge
 ================================================ ===============================================
 
@@ -527,15 +549,16 @@ no others.
   compare at the edge that moves the record into the compare stage (edge 5).
 - The first sector of an allocation goes into the request register at the
   allocation edge, without the payload.
+- With no entry free, the entry freed by a last completion is allocated
+  again at the edge that frees it (3.5).
 - The commit register and the allocation queue take acknowledgement and
   install broadcasts of the same cycle (2.4).
 
 6 Sizes
 =======
 
-The sizes below come from a mapping of the RTL by Yosys to the ASAP7 RVT
-cells (``synth``, ``dfflibmap``, ``abc``), unit by unit, and are estimates until
-the flow's own synthesis. Mapped flat, the block has 66,600 cells, of which
+The sizes below come from a mapping of the RTL at 64 tracker entries by Yosys
+to the ASAP7 RVT cells (``synth``, ``dfflibmap``, ``abc``), unit by unit. Mapped flat, the block has 66,600 cells, of which
 13,100 are flops, and 232 clock gates.
 
 =============== ======== ======== =================================================
@@ -564,6 +587,10 @@ its window and table hold 5,800 flops, and every one of their 384 slots is
 compared with the compare stage's set in every cycle. The block is about
 40% above the planned 45,000 to 49,000 cells.
 
+With ``TRACKER_ENTRIES`` at 48, the flow's synthesis of the flat block (LVT,
+RVT and SLVT cells at the slow corner) gives 73,600 cells, of which 12,400
+are flops. The tracker then holds 2,460 flops and the release unit 4,550.
+
 7 Performance
 =============
 
@@ -580,32 +607,38 @@ tokens in flight).
 ----------
 
 Miss throughput is the number of entries times the sectors of a fill over the
-cycles that an entry is in use. An entry allocated at edge A with two sectors
-requests sector 0 in cycle A and sector 1 in cycle A+1. Sector 1's
-completion is on ``l2_cpl`` in cycle A+201 and in the completion register in
-cycle A+202. The entry is free from edge A+203, with the done channel valid
-in cycle A+203, and allocated again at edge A+204 at the earliest, so it is in
-use for 204 cycles per fill: four beyond the round trip, of which one is the
-completion port register, one the free and one the allocation. Sixty-four
-entries give 64 x 2 / 204 = 0.627 sectors a cycle, against the 0.625 goal.
-Reusing an entry at the edge that frees it would gain one cycle, but puts
-the completion's entry lookup, the allocation decision and the entry write
-into one stage, which does not fit 800 ps.
+cycles that an entry is in use for each fill. An entry allocated at edge A
+with two sectors requests sector 0 in cycle A and sector 1 in cycle A+1.
+Sector 1's completion is on ``l2_cpl`` in cycle A+201 and in the completion
+register in cycle A+202. With every entry in use, the entry is freed and
+allocated again at edge A+203 (3.5), so it is in use for 203 cycles per
+fill. A fill of one sector takes 202 cycles and one of four sectors 205, and
+the workload's lines (two tiles of one sector, five of two and one of four)
+average 203.0 cycles at two sectors a fill. Forty-eight entries then give
+48 x 2 / 203 = 0.473 sectors a cycle, or 0.630 scaled to 64 entries, against
+the goal of 0.625 scaled (0.469 at 48 entries, an entry life of at most
+204.8 cycles).
 
-This needs a miss ready to allocate whenever an entry is freed, which the
-miss sequencer provides only with a small margin. A two-sector fill holds the
-request port for two cycles, so allocations are at least two cycles apart. A
-dirty victim is allocated two edges after its tag write. A record of four
-misses with dirty victims therefore holds the compare stage for about 11
-cycles (edges 5 to 16), which gives 0.36 allocations a cycle against the
-0.3125 needed, and every gap in that supply leaves a freed entry idle, so the
-figure reached falls below the 0.627 of the entries alone. Records that cover fewer
-tiles, with hits among them, supply allocations at a lower rate.
+Reaching this needs a miss ready to allocate whenever an entry is freed. A
+fill holds the request port for as many cycles as it has sectors, so
+allocations of two-sector fills are at least two cycles apart, and a dirty
+victim is allocated two edges after its tag write at the earliest. A record
+of four misses holds the compare stage for 10 to 14 cycles, and its first
+allocation comes about five cycles after the previous record's insert, since
+the misses of two records do not overlap. An entry freed while the request
+port is busy or in such a gap waits, and in the all-miss phase of the
+workload these waits add 1.3 cycles to the 203, for 0.470 sectors a cycle
+(0.627 scaled).
 
-With cold metadata the fetch table bounds the miss rate. Eight entries that
-each live about 205 cycles fetch 0.039 lines a cycle, which covers 0.31
-tiles a cycle, or 0.62 sectors a cycle at two sectors a tile, only if every
-tile of every fetched line misses.
+With cold metadata every line must be fetched at least a round trip ahead of
+its first lookup, or the tile's entry waits for the fetch. Every line loaded
+into the probe register is probed (3.4), and the lookahead queue lets the
+probes run far ahead of the lookups, so in the all-miss phase every format
+read finds its line present. Eight fetch entries that each live about 220
+cycles (the round trip, the install, and about 20 cycles until the next new
+line is probed) fetch 0.036 lines a cycle, which covers 0.29 tiles a cycle
+against the 0.235 of the miss rate, only if every tile of every fetched line
+misses.
 
 The write-back queue entry lives from its creation to its release: one cycle
 to the request, the acknowledgement within 45 cycles of the request being

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module zts #(
-    parameter TRACKER_ENTRIES = 64,
+    parameter TRACKER_ENTRIES = 48,
     parameter REQUEST_CREDITS = 16
 ) (
     input  wire        clk,
@@ -179,6 +179,7 @@ module zts #(
     wire         entry_available;
     wire         issue_available;
     wire [6:0]   alloc_entry;
+    wire         alloc_reuse;
     wire         alloc_valid;
     wire [31:0]  alloc_tile;
     wire [10:0]  alloc_slot;
@@ -492,6 +493,7 @@ module zts #(
         .entry_available         (entry_available),
         .issue_available         (issue_available),
         .alloc_entry             (alloc_entry),
+        .alloc_reuse             (alloc_reuse),
         .alloc_valid             (alloc_valid),
         .alloc_tile              (alloc_tile),
         .alloc_slot              (alloc_slot),
@@ -569,6 +571,7 @@ module zts #(
         .entry_available     (entry_available),
         .issue_available     (issue_available),
         .alloc_entry         (alloc_entry),
+        .alloc_reuse         (alloc_reuse),
         .alloc_valid         (alloc_valid),
         .alloc_tile          (alloc_tile),
         .alloc_slot          (alloc_slot),

@@ -57,6 +57,7 @@ module zts_hazard (
     input  wire         entry_available,
     input  wire         issue_available,
     input  wire [6:0]   alloc_entry,
+    input  wire         alloc_reuse,
     output wire         alloc_valid,
     output wire [31:0]  alloc_tile,
     output wire [10:0]  alloc_slot,
@@ -348,7 +349,10 @@ module zts_hazard (
     wire [2:0] read_tile_index = {read_tile[14], read_tile[1:0]};
     wire [1:0] meta_format     = format_line[read_tile_index*2 +: 2];
     wire       need_fetch      = ~own_match & ~format_present & ~fetch_pending;
-    wire       read_result_ok  = ~need_fetch | fetch_free_valid;
+    // The result is refused for a line that is absent with no fetch pending
+    // while the fetch table is full, even when the tile's own write-back
+    // gives its format, so that the wide match stays off the commit enables.
+    wire       read_result_ok  = format_present | fetch_pending | fetch_free_valid;
 
     assign read_take      = read_valid & read_result_ok & commit_free;
     assign fetch_allocate = read_take & need_fetch;
@@ -563,11 +567,18 @@ module zts_hazard (
     reg [27:0] outcome_entry;
     reg [7:0]  outcome_way;
     reg [3:0]  outcome_clear;
+    reg [3:0]  outcome_reused;
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_result
-            wire done_here  = done_valid & outcome_pending[g] & (done_entry == outcome_entry[g*7 +: 7]);
+            wire done_here  = done_valid & outcome_pending[g] & ~outcome_reused[g] &
+                              (done_entry == outcome_entry[g*7 +: 7]);
             wire alloc_here = allocate & (head_bank == g);
+
+            // The done channel in the cycle after a reuse names the old fill.
+            always @(posedge clk) begin
+                outcome_reused[g] <= alloc_here & alloc_reuse;
+            end
 
             always @(posedge clk) begin
                 if (reset | insert) begin

@@ -70,14 +70,22 @@ module zts_meta (
     reg  [2:0] spare_index;
     reg        spare_any;
 
-    // lowest free entry for a miss, next free entry for a probe
+    // A probe reserves its entry when it reads the macro, so its check in
+    // the next cycle never finds the table taken by a miss or another probe.
+    reg        reserve_valid;
+    reg  [2:0] reserve_index;
+    reg        reserve_macro;
+    wire [7:0] fetch_taken = fetch_valid | (reserve_valid ? (8'd1 << reserve_index) : 8'd0);
+
+    // lowest entry neither valid nor reserved for a miss, the next one for a
+    // probe read in a cycle in which a miss may take the lowest
     always @(*) begin
         free_index  = 3'd0;
         free_any    = 1'b0;
         spare_index = 3'd0;
         spare_any   = 1'b0;
         for (k = 7; k >= 0; k = k - 1) begin
-            if (!fetch_valid[k]) begin
+            if (!fetch_taken[k]) begin
                 spare_index = free_index;
                 spare_any   = free_any;
                 free_index  = k[2:0];
@@ -159,7 +167,6 @@ module zts_meta (
     wire [63:0] read_data [0:1];
     /* verilator lint_on UNUSEDSIGNAL */
     reg         read_format [0:1];
-    reg         read_probe [0:1];
     reg  [28:0] probe_held;
     reg  [28:0] format_held;
 
@@ -179,22 +186,28 @@ module zts_meta (
     reg  [15:0] apply_formats;
 
     always @(*) begin
-        apply_formats = apply_word[15:0];
-        apply_formats[apply_index*2 +: 2] = apply_format;
+        apply_formats = (apply_word[15:0] & ~(16'd3 << (apply_index*2))) |
+                        ({14'd0, apply_format} << (apply_index*2));
     end
 
     wire [1:0]   enable_bus;
     wire [1:0]   write_bus;
     wire [15:0]  address_bus;
     wire [127:0] data_bus;
-    // A format read refused in one cycle is served ahead of updates in the
-    // next.
-    reg  [1:0] format_denied;
+    // A format read goes ahead of an acknowledgement read, except when the
+    // acknowledgement read was refused in the cycle before.
+    reg  [1:0] apply_denied;
+    wire [1:0] apply_want;
+    wire [1:0] format_want;
     wire [1:0] install_here;
     wire [1:0] update_here;
     wire [1:0] format_here;
     wire [1:0] apply_read_here;
     wire [1:0] probe_here;
+
+    wire format_checked;
+    wire probe_spare = format_checked;
+    wire probe_room  = probe_spare ? spare_any : free_any;
 
     genvar g;
 
@@ -207,11 +220,11 @@ module zts_meta (
 
             assign install_here[g]    = install & (install_line[0] == g);
             assign update_here[g]     = apply_check & apply_present & (apply_macro == g) & ~install_here[g];
-            assign apply_read_here[g] = ~apply_check & apply_valid & ~apply_hit & (apply_line[0] == g) &
-                                        ~install_here[g] & ~format_denied[g];
-            assign format_here[g]     = format_read & (format_read_line[0] == g) &
-                                        ~install_here[g] & ~update_here[g] & ~apply_read_here[g];
-            assign probe_here[g]      = probe_valid & prefetch_enable & free_any & (probe_line[0] == g) &
+            assign apply_want[g]      = ~apply_check & apply_valid & ~apply_hit & (apply_line[0] == g);
+            assign format_want[g]     = format_read & (format_read_line[0] == g);
+            assign apply_read_here[g] = apply_want[g] & ~install_here[g] & ~(format_want[g] & ~apply_denied[g]);
+            assign format_here[g]     = format_want[g] & ~install_here[g] & ~update_here[g] & ~apply_read_here[g];
+            assign probe_here[g]      = probe_valid & prefetch_enable & probe_room & (probe_line[0] == g) &
                                         ~install_here[g] & ~update_here[g] & ~apply_read_here[g] &
                                         ~format_here[g];
 
@@ -248,12 +261,10 @@ module zts_meta (
             always @(posedge clk) begin
                 if (reset) begin
                     read_format[g]   <= 1'b0;
-                    read_probe[g]    <= 1'b0;
-                    format_denied[g] <= 1'b0;
+                    apply_denied[g]  <= 1'b0;
                 end else begin
                     read_format[g]   <= format_here[g];
-                    read_probe[g]    <= probe_here[g];
-                    format_denied[g] <= format_read & (format_read_line[0] == g) & ~format_here[g];
+                    apply_denied[g]  <= apply_want[g] & ~apply_read_here[g];
                 end
             end
         end
@@ -308,7 +319,7 @@ module zts_meta (
     // Read results
     // ------------------------------------------------------------------------
 
-    wire        format_checked = read_format[0] | read_format[1];
+    assign      format_checked = read_format[0] | read_format[1];
     wire        format_macro   = read_format[1];
     wire [36:0] format_word  = read_data[format_macro][36:0];
 
@@ -333,9 +344,8 @@ module zts_meta (
     assign fetch_pending       = pending;
     assign fetch_pending_index = pending_index;
 
-    wire        probe_macro   = read_probe[1];
-    wire [36:16] probe_word   = read_data[probe_macro][36:16];
-    wire        probe_checked = read_probe[0] | read_probe[1];
+    wire        probe_checked = reserve_valid;
+    wire [36:16] probe_word   = read_data[reserve_macro][36:16];
     wire        probe_present = probe_word[36] & (probe_word[35:16] == probe_held_tag);
     reg         probe_pending;
 
@@ -348,12 +358,26 @@ module zts_meta (
         end
     end
 
-    // A probe takes the second free entry in a cycle with a format read
-    // result, which a miss may take the first of. The two read different
+    // A probe and a format read checked in the same cycle read different
     // macros, so they never name the same line.
-    wire       probe_fetch = probe_checked & ~probe_present & ~probe_pending &
-                             (format_checked ? spare_any : free_any);
-    wire [2:0] probe_index = format_checked ? spare_index : free_index;
+    wire       probe_fetch = probe_checked & ~probe_present & ~probe_pending;
+    wire [2:0] probe_index = reserve_index;
+    wire       probe_read  = probe_here != 2'd0;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            reserve_valid <= 1'b0;
+        end else begin
+            reserve_valid <= probe_read;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (probe_read) begin
+            reserve_index <= probe_spare ? spare_index : free_index;
+            reserve_macro <= probe_line[0];
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Fetch table updates
@@ -402,18 +426,24 @@ module zts_meta (
         end
     end
 
+    // Each entry is written by its own decode. Yosys's slang front end
+    // misplaces a part-select write whose offset is a variable, so no write
+    // here takes a variable offset.
     always @(posedge clk) begin
-        if (fetch_allocate) begin
-            fetch_line[free_index*29 +: 29] <= format_held;
-            override_valid[free_index]      <= 8'd0;
-        end
-        if (probe_fetch) begin
-            fetch_line[probe_index*29 +: 29] <= probe_held;
-            override_valid[probe_index]      <= 8'd0;
-        end
-        if (apply_override) begin
-            override_valid[apply_entry][apply_index]       <= 1'b1;
-            override_format[apply_entry][apply_index*2 +: 2] <= apply_format;
+        for (k = 0; k < 8; k = k + 1) begin
+            if (fetch_allocate & (free_index == k[2:0])) begin
+                fetch_line[k*29 +: 29] <= format_held;
+                override_valid[k]      <= 8'd0;
+            end
+            if (probe_fetch & (probe_index == k[2:0])) begin
+                fetch_line[k*29 +: 29] <= probe_held;
+                override_valid[k]      <= 8'd0;
+            end
+            if (apply_override & (apply_entry == k[2:0])) begin
+                override_valid[k]  <= override_valid[k] | (8'd1 << apply_index);
+                override_format[k] <= (override_format[k] & ~(16'd3 << (apply_index*2))) |
+                                      ({14'd0, apply_format} << (apply_index*2));
+            end
         end
     end
 

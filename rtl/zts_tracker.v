@@ -27,6 +27,7 @@ module zts_tracker #(
     output wire         entry_available,
     output wire         issue_available,
     output wire [6:0]   alloc_entry,
+    output wire         alloc_reuse,
     input  wire         alloc_valid,
     input  wire [31:0]  alloc_tile,
     input  wire [10:0]  alloc_slot,
@@ -190,8 +191,16 @@ module zts_tracker #(
     wire [6:0] free_pick   = free_search[6:0];
     wire       free_any    = free_search[7];
 
-    assign entry_available = free_any;
-    assign alloc_entry     = free_pick;
+    // With no entry free, the entry that its last completion frees at this
+    // edge is allocated again at the same edge. Its done channel is valid in
+    // the next cycle, which the new fill's own result ignores (alloc_reuse).
+    // A last completion names an entry in range, so the index is cut to
+    // the payload's width.
+    wire [6:0] completion_free = completion_entry & ((ENTRIES > 64) ? 7'h7f : 7'h3f);
+
+    assign entry_available = free_any | completion_last;
+    assign alloc_entry     = free_any ? free_pick : completion_free;
+    assign alloc_reuse     = ~free_any;
 
     // ------------------------------------------------------------------------
     // Zero-format completions, one a cycle on the done channel
