@@ -23,8 +23,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan shift and test bypasses are off in function.
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift and test bypasses are off in function. The layout flow leaves
+# scan_en free (zts_flow.sdc), so that shift paths get hold repair.
+if {![info exists ::zts_scan_free] || !$::zts_scan_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------

@@ -86,3 +86,29 @@ R2-6   High     The tracker's own cycles put miss throughput     At most four cy
                                                                  the next cycle, entry freed at its last
                                                                  completion
 ====== ======== ================================================ ================================================ ==========================
+
+1.3 Findings during implementation
+----------------------------------
+
+The cases below were found by the first synthesis, the workload run and the
+protocol models after the plan was fixed.
+
+====== ======== ================================================ ================================================ ==========================
+ID     Severity Failing case                                     Fix                                              Covered by
+====== ======== ================================================ ================================================ ==========================
+R3-1   Medium   The first synthesis gave 79,487 cells against    ``TRACKER_ENTRIES`` set to 48, the nearest legal flow-01, the placement
+                the planned 45,000 to 49,000, with the release   value; the planned size corrected from synthesis record of 9edb259
+                unit holding more flops than the tracker
+R3-2   High     A probe took its fetch entry one cycle after     A probe reserves its entry when it reads the     ``test=workload``
+                its macro read, and lost it silently when a      macro and waits until it has one
+                miss took the entry first; 16 of 98 lines were
+                fetched on demand and the miss rate fell to 0.52
+                per 64 entries
+R3-3   Medium   Eight fetch entries carry at most 8 lines of 16  None needed at 48 entries (35% margin); a larger ``test=workload``
+                sectors per 203 cycles on cold metadata (0.63    tracker needs a larger fetch table
+                sectors a cycle), about the goal at 64 entries
+R3-4   Medium   An entry idle for the cycle between its last     The entry freed by a last completion is          ``test=workload``,
+                completion and its next allocation puts the      allocated again at the same edge, and the new    pipeline model
+                entry life at 204 cycles, at the goal's limit    fill ignores the done channel that names the
+                                                                 old fill in the next cycle
+====== ======== ================================================ ================================================ ==========================

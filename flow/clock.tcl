@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock.tcl - constraints and repair of zts after the clock tree
+# clock.tcl - memory clocks, constraints and repair of zts after the tree
 # ----------------------------------------------------------------------------
 
 # Sourced by ORFS after clock_tree_synthesis, with SKIP_CTS_REPAIR_TIMING set,
@@ -7,34 +7,152 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Memory clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# Leaf nets below a root, reached through buffers and inverters, as
+# {net driver} pairs of the root's polarity.
+proc zts_leaf_nets {root} {
+    set leaves {}
+    set visit [list [list $root 0]]
+    while {[llength $visit]} {
+        set visit [lassign $visit entry]
+        lassign $entry net inverted
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend visit [list $output [expr {$inverted ^ [string match INV* $master]}]]
+                }
+            } elseif {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set leaf 1
+            }
+        }
+        if {$leaf && !$inverted} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { lappend leaves [list $net [$iterm getInst]] }
+            }
+        }
+    }
+    return $leaves
+}
+
+set joined 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set property [odb::dbStringProperty_find $inst "zts_clock_$pin"]
+        if {$property eq "NULL"} continue
+        set root [$block findNet [$property getValue]]
+        if {$root eq "NULL"} { utl::error FLW 971 "Clock net [$property getValue] of [$inst getName]/$pin is gone." }
+
+        set pin_box [$iterm getBBox]
+        set best ""
+        set best_distance 0
+        foreach leaf [zts_leaf_nets $root] {
+            lassign $leaf net driver
+            lassign [$driver getLocation] x y
+            set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} { utl::error FLW 972 "No leaf of [$root getName] for [$inst getName]/$pin." }
+        $iterm connect $best
+        odb::dbProperty_destroy $property
+        incr joined
+        utl::info FLW 973 [format "%s/%s on %s, driver %.1f um away." [$inst getName] $pin [$best getName] \
+            [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    }
+}
+utl::info FLW 974 "Joined $joined memory clock pins to the register tree."
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+
 set ::clock_tree_built 1
+set ::zts_scan_free 1
 source $::env(ZTS_ROOT)/constraints/zts_func.sdc
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Clock trunks
+# Register balance
 # ----------------------------------------------------------------------------
 
-# A trunk net drives only clock buffers, inverters and gates. Trunks are
-# routed on M6 and M7, leaf nets on any signal layer.
-proc zts_clock_trunks {} {
-    set trunks {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {![regexp {^(BUF|INV|ICG|CKINVDC|HB)} [$master getName]] || [$master isBlock]} {
-                set leaf 1
-                break
-            }
-        }
-        if {!$leaf} { lappend trunks $net }
+# The tree builder clocks the gates on a tree of their own, which leaves many
+# gated registers 60 ps or more ahead of the rest. A leaf net whose earliest
+# register is more than the window ahead of the latest register of the
+# first round gets a buffer, over a few rounds, unless that would take its
+# own latest register past that mark. The port registers take a narrower
+# window, so that they stay within 25 ps of their mean. Latency is the late
+# arrival at the slow corner.
+set window_ps      55.0
+set port_window_ps 20.0
+set buffer_ps      20.0
+
+set port_pins {}
+foreach prefix {rast_ dt_ l2_} {
+    foreach path [find_timing_paths -from [get_ports ${prefix}* -filter "direction == input"] \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        regsub {/[^/]+$} [get_full_name [get_property $path endpoint]] {} register
+        dict set port_pins $register/CLK 1
     }
-    return $trunks
+    foreach path [find_timing_paths -to [get_ports ${prefix}* -filter "direction == output"] \
+            -group_path_count 100000 -endpoint_path_count 4] {
+        regsub {/[^/]+$} [get_full_name [get_property $path startpoint]] {} register
+        dict set port_pins $register/CLK 1
+    }
 }
-utl::info FLW 940 "[llength [zts_clock_trunks]] clock trunk nets."
+utl::info FLW 976 "[dict size $port_pins] port registers on the rast_, dt_ and l2_ paths."
+
+set ceiling ""
+for {set round 1} {$round <= 5} {incr round} {
+    set earliest {}
+    set latest {}
+    set port_earliest {}
+    set nets {}
+    foreach pin [all_registers -clock_pins -clock clk] {
+        set arrival [get_property $pin arrival_max_rise]
+        set net [get_nets -of_objects $pin]
+        set name [get_full_name $net]
+        dict set nets $name $net
+        if {![dict exists $earliest $name] || $arrival < [dict get $earliest $name]} { dict set earliest $name $arrival }
+        if {![dict exists $latest $name] || $arrival > [dict get $latest $name]} { dict set latest $name $arrival }
+        if {[dict exists $port_pins [get_full_name $pin]] &&
+            (![dict exists $port_earliest $name] || $arrival < [dict get $port_earliest $name])} {
+            dict set port_earliest $name $arrival
+        }
+    }
+    if {$ceiling eq ""} { set ceiling [tcl::mathfunc::max {*}[dict values $latest]] }
+
+    set delayed 0
+    dict for {name arrival} $earliest {
+        if {[dict get $latest $name] + $buffer_ps > $ceiling} continue
+        set early [expr {$arrival < $ceiling - $window_ps}]
+        if {[dict exists $port_earliest $name] && [dict get $port_earliest $name] < $ceiling - $port_window_ps} { set early 1 }
+        if {!$early} continue
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [dict get $nets $name] \
+            -buffer_name clock_balance_${round}_$delayed -net_name clock_balance_net_${round}_$delayed
+        incr delayed
+    }
+    utl::info FLW 975 [format "Balance round %d: registers up to %.1f ps, %d leaf nets delayed." $round $ceiling $delayed]
+    if {!$delayed} break
+    estimate_parasitics -placement
+}
+
+foreach corner {slow fast} {
+    report_clock_skew -setup -corner $corner
+}
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -9,7 +9,7 @@ export DESIGN_NICKNAME = zts
 export PLATFORM        = asap7
 
 export VERILOG_FILES = $(ZTS_RTL)
-export SDC_FILE      = $(ZTS_ROOT)/constraints/zts_func.sdc
+export SDC_FILE      = $(ZTS_ROOT)/constraints/zts_flow.sdc
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -19,6 +19,9 @@ MACRO_NAMES = fakeram7_128x64 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x6
 
 export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# The fakeregfiles have no layout.
+export GDS_ALLOW_EMPTY = fake.*
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -54,17 +57,39 @@ export MACRO_ROWS_HALO_Y   = 2
 export PLACE_DENSITY       = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ZTS_ROOT)/flow/padding.tcl
 export PRE_GLOBAL_PLACE_TCL = $(ZTS_ROOT)/flow/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(ZTS_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(ZTS_ROOT)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(ZTS_ROOT)/flow/connect.tcl
 export SKIP_REPORT_METRICS = 1
 
 # ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Repair sees SS for setup and FF for hold, the memories' typical view in both.
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN  = 20
+export SETUP_SLACK_MARGIN = 0
+export LAYER_PARASITICS_FILE = $(ZTS_ROOT)/flow/parasitics.tcl
+
+# ----------------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 
-export PRE_CTS_TCL          = $(ZTS_ROOT)/flow/padding.tcl
+export PRE_CTS_TCL          = $(ZTS_ROOT)/flow/pre_clock.tcl
 export POST_CTS_TCL         = $(ZTS_ROOT)/flow/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_GLOBAL_ROUTE_TCL = $(ZTS_ROOT)/flow/padding.tcl
+export CTS_BUF_LIST         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export FASTROUTE_TCL        = $(ZTS_ROOT)/flow/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ZTS_ROOT)/flow/route.tcl
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
+export MIN_CLK_ROUTING_LAYER = M6
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(ZTS_ROOT)/flow/final.tcl

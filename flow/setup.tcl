@@ -92,14 +92,20 @@ proc zts_padded_masters {} {
 # Standalone sessions
 # ----------------------------------------------------------------------------
 
-# Slow-corner views of the cells and memories, for sessions outside ORFS.
-proc zts_read_views {} {
+# Slow and fast views of the cells, and the memories' typical view in both,
+# for sessions outside ORFS.
+proc zts_read_corners {} {
     set platform $::env(FLOW_HOME)/platforms/asap7
-    foreach vt {L R SL} {
-        foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_SS_nldm_2*.lib*] { read_liberty $lib }
-    }
-    foreach name {fakeram7_128x64 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
-        read_liberty $platform/lib/NLDM/$name.lib
+    define_corners slow fast
+    foreach {corner process} {slow SS fast FF} {
+        foreach vt {L R SL} {
+            foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+                read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_$date.lib*]
+            }
+        }
+        foreach name {fakeram7_128x64 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+            read_liberty -corner $corner $platform/lib/NLDM/$name.lib
+        }
     }
 }
 

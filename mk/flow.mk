@@ -46,25 +46,34 @@ define flow_stage
 	echo $$hash > $(FLOW_BUILD)/$(1).hash
 endef
 
-FLOW_SYNTH_INPUTS = $(ZTS_RTL) constraints/zts_func.sdc flow/config.mk
+FLOW_SYNTH_INPUTS = $(ZTS_RTL) constraints/zts_func.sdc constraints/zts_flow.sdc flow/config.mk
 FLOW_FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/floorplan.tcl \
-	flow/pdn.tcl flow/setup.tcl
-FLOW_PLACE_INPUTS = flow/padding.tcl flow/connect.tcl flow/setup.tcl flow/report.tcl
+	flow/pdn.tcl flow/setup.tcl flow/route_layers.tcl flow/parasitics.tcl
+FLOW_PLACE_INPUTS = flow/padding.tcl flow/scan_stitch.tcl flow/connect.tcl flow/setup.tcl flow/report.tcl
+FLOW_CTS_INPUTS = flow/pre_clock.tcl flow/clock.tcl flow/padding.tcl
+FLOW_GROUTE_INPUTS = flow/route.tcl flow/route_layers.tcl flow/padding.tcl
+FLOW_ROUTE_INPUTS = flow/padding.tcl
+FLOW_FINISH_INPUTS = flow/final.tcl
+
+# Timing summary of a stage's database: $(1) stage, $(2) database, $(3) SDC,
+# $(4) parasitics (none, placement, global or extracted).
+flow_report = ZTS_DB=$(2) ZTS_SDC=$(3) ZTS_STAGE=$(1) ZTS_PARASITICS=$(4) ZTS_GUIDES=$(FLOW_RESULTS)/route.guide \
+	$(OPENROAD_BATCH) -log $(FLOW_BUILD)/$(1)_report.log flow/report.tcl > $(FLOW_BUILD)/$(1)_report.out 2>&1
+FLOW_SUMMARY = ^(stage|cells|flops|scan_flops|cell_area|macro|core|utilization|vt_|wns|tns|hold_wns|skew|overflow)
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route finish early check-floorplan check-floorplan-fails ci-flow flow-clean
+.PHONY: synth floorplan place cts groute route finish early check-floorplan check-floorplan-fails ci-flow flow-clean
 
 synth:
 	$(call flow_stage,synth,$(FLOW_SYNTH_INPUTS),,$(FLOW_BUILD)/synth.v, \
 	    rm -f $(FLOW_RESULTS)/clock_period.txt && \
 	    $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
 	    cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v && \
-	    ZTS_DB=$(FLOW_RESULTS)/1_synth.odb ZTS_SDC=constraints/zts_func.sdc ZTS_STAGE=synth \
-	        $(OPENROAD_BATCH) -log $(FLOW_BUILD)/synth_report.log flow/report.tcl >/dev/null)
-	@grep -E '^(stage|cells|flops|cell_area|macro|vt_|wns|tns|hold_wns) ' $(FLOW_BUILD)/synth_report.log
+	    $(call flow_report,synth,$(FLOW_RESULTS)/1_synth.odb,constraints/zts_func.sdc,none))
+	@grep -E '$(FLOW_SUMMARY) ' $(FLOW_BUILD)/synth_report.log
 
 floorplan: synth
 	$(call flow_stage,floorplan,$(FLOW_FLOORPLAN_INPUTS),synth,$(FLOW_BUILD)/floorplan.odb, \
@@ -77,22 +86,40 @@ place: floorplan
 	        do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	    cp $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/placed.odb && \
 	    cp $(FLOW_RESULTS)/3_place.sdc $(FLOW_BUILD)/placed.sdc && \
-	    ZTS_DB=$(FLOW_BUILD)/placed.odb ZTS_SDC=$(FLOW_BUILD)/placed.sdc ZTS_STAGE=place \
-	        $(OPENROAD_BATCH) -log $(FLOW_BUILD)/place_report.log flow/report.tcl >/dev/null)
-	@grep -E '^(stage|cells|flops|scan_flops|cell_area|macro|core|utilization|vt_|wns|tns|hold_wns) ' $(FLOW_BUILD)/place_report.log
+	    $(call flow_report,place,$(FLOW_BUILD)/placed.odb,constraints/zts_func.sdc,placement))
+	@grep -E '$(FLOW_SUMMARY) ' $(FLOW_BUILD)/place_report.log
 
 cts: place
-	$(call flow_stage,cts,flow/clock.tcl,place,$(FLOW_BUILD)/cts.odb, \
-	    $(ORFS) do-cts && cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb)
+	$(call flow_stage,cts,$(FLOW_CTS_INPUTS),place,$(FLOW_BUILD)/cts.odb, \
+	    $(ORFS) do-cts && \
+	    cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb && \
+	    cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_BUILD)/cts.sdc && \
+	    $(call flow_report,cts,$(FLOW_BUILD)/cts.odb,constraints/zts_func.sdc,placement))
+	@grep -E '$(FLOW_SUMMARY) ' $(FLOW_BUILD)/cts_report.log
 
-route: cts
-	$(call flow_stage,route,flow/padding.tcl,cts,$(FLOW_BUILD)/routed.odb, \
-	    $(ORFS) do-route && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb)
+groute: cts
+	$(call flow_stage,groute,$(FLOW_GROUTE_INPUTS),cts,$(FLOW_BUILD)/grouted.odb, \
+	    $(ORFS) do-5_1_grt && \
+	    cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/grouted.odb && \
+	    cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_BUILD)/grouted.sdc && \
+	    $(call flow_report,groute,$(FLOW_BUILD)/grouted.odb,constraints/zts_func.sdc,global))
+	@grep -E '$(FLOW_SUMMARY) ' $(FLOW_BUILD)/groute_report.log
+
+route: groute
+	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),groute,$(FLOW_BUILD)/routed.odb, \
+	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	    cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb && \
+	    cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/routed.sdc)
 
 finish: route
-	$(call flow_stage,finish,flow/eco.tcl,route,$(FLOW_BUILD)/final.odb, \
-	    $(ORFS) do-finish && cp $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb && \
-	    cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds)
+	$(call flow_stage,finish,$(FLOW_FINISH_INPUTS),route,$(FLOW_BUILD)/final.gds, \
+	    $(ORFS) do-finish do-gds && \
+	    cp $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb && \
+	    cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds && \
+	    cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_BUILD)/final.sdc && \
+	    cp $(FLOW_RESULTS)/6_final.v $(FLOW_BUILD)/final.v && \
+	    $(call flow_report,final,$(FLOW_BUILD)/final.odb,constraints/zts_func.sdc,extracted))
+	@grep -E '$(FLOW_SUMMARY) ' $(FLOW_BUILD)/final_report.log
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -118,6 +145,131 @@ check-floorplan-fails: place
 	@echo "check-floorplan-fails: faults caught"
 
 ci-flow: place early check-floorplan check-floorplan-fails
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+FLOW_SCAN := $(FLOW_BUILD)/scan
+
+.PHONY: scan-shift scan-shift-fails check-rules check-rules-fails check-clocks \
+	check-clocks-fails check-size check-size-fails flow-checks signoff images
+
+scan-shift: finish
+	@mkdir -p $(FLOW_SCAN)
+	set -o pipefail; python3 scripts/scan_shift.py $(FLOW_BUILD)/final.v $(FLOW_SCAN)/final | tee $(FLOW_SCAN)/final.log
+
+# The simulation must fail on the chain that tests/cases/scan_break.py cuts.
+scan-shift-fails: finish
+	@mkdir -p $(FLOW_SCAN)
+	python3 tests/cases/scan_break.py $(FLOW_BUILD)/final.v $(FLOW_SCAN)/broken.v
+	@if python3 scripts/scan_shift.py $(FLOW_SCAN)/broken.v $(FLOW_SCAN)/broken > $(FLOW_SCAN)/broken.log 2>&1; then \
+	    echo "scan-shift-fails: the simulation passed a broken chain"; exit 1; fi
+	@grep -q '^FAIL  simulation' $(FLOW_SCAN)/broken.log || \
+	    { echo "scan-shift-fails: the simulation did not catch the cut"; exit 1; }
+	@grep -E '^FAIL' $(FLOW_SCAN)/broken.log
+	@echo "scan-shift-fails: broken chain caught"
+
+# ----------------------------------------------------------------------------
+# Rule, clock and size checks
+# ----------------------------------------------------------------------------
+
+FLOW_CHECKS := $(FLOW_BUILD)/checks
+
+# Each check is a single-thread session, so several can run side by side.
+CHECK_BATCH = openroad -threads 1 -no_init -no_splash -exit
+
+# $(1) check, $(2) database, $(3) log name, $(4) variables
+flow_check = mkdir -p $(FLOW_CHECKS) && $(4) ZTS_DB=$(2) $(CHECK_BATCH) scripts/check_$(1).tcl \
+	> $(FLOW_CHECKS)/$(3).log 2>&1; status=$$?; grep -E '^(PASS|FAIL|N/A|corner|setup_wns) ' $(FLOW_CHECKS)/$(3).log; \
+	tail -1 $(FLOW_CHECKS)/$(3).log; exit $$status
+
+check-rules: finish
+	@$(call flow_check,rules,$(FLOW_BUILD)/final.odb,rules,)
+
+check-size: finish
+	@$(call flow_check,size,$(FLOW_BUILD)/final.odb,size,)
+
+# The four corner and mode sessions run side by side.
+check-clocks: finish
+	@mkdir -p $(FLOW_CHECKS); status=0; for corner in slow fast; do for mode in func shift; do \
+	    ( $(call flow_check,clocks,$(FLOW_BUILD)/final.odb,clocks_$${corner}_$${mode},ZTS_CORNER=$$corner ZTS_MODE=$$mode) ) \
+	        > $(FLOW_CHECKS)/clocks_$${corner}_$${mode}.out 2>&1 & \
+	done; done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(FLOW_CHECKS)/clocks_*_*.out; exit $$status
+
+# $(1) check, $(2) bad-case script, $(3) items that must fail, $(4) variables
+define flow_check_fails
+	@mkdir -p $(FLOW_CHECKS)
+	ZTS_DB=$(FLOW_BUILD)/final.odb ZTS_BAD=$(FLOW_CHECKS)/$(1)_bad.odb \
+	    $(CHECK_BATCH) -log $(FLOW_CHECKS)/$(1)_bad_edit.log tests/cases/$(2) >/dev/null
+	@if ( $(call flow_check,$(1),$(FLOW_CHECKS)/$(1)_bad.odb,$(1)_bad,$(4)) ) >/dev/null; then \
+	    echo "check-$(1)-fails: the check passed a faulty database"; exit 1; fi
+	@for item in $(3); do grep -q "^FAIL  $$item" $(FLOW_CHECKS)/$(1)_bad.log || \
+	    { echo "check-$(1)-fails: $$item not caught"; exit 1; }; done
+	@grep -E '^FAIL' $(FLOW_CHECKS)/$(1)_bad.log
+	@echo "check-$(1)-fails: faults caught"
+endef
+
+check-rules-fails: finish
+	$(call flow_check_fails,rules,rules_bad.tcl,clock_trunks padding reserved_tracks,)
+
+check-size-fails: finish
+	$(call flow_check_fails,size,size_bad.tcl,slvt_share,)
+
+check-clocks-fails: finish
+	$(call flow_check_fails,clocks,clocks_bad.tcl,core_skew,ZTS_CORNER=slow ZTS_MODE=func)
+
+flow-checks: scan-shift check-rules check-clocks check-size
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT := $(abspath $(BUILD))/signoff-full
+
+# A clean rebuild to GDS, then the project's scripts, then the sign-off run
+# with its log in its own folder. Every part runs, and any failure fails.
+signoff:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports \
+	    $(FLOW_BUILD)/*.hash $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.gds $(FLOW_BUILD)/synth.v
+	$(MAKE) finish
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	$(MAKE) -k flow-checks || status=1; \
+	signoff run signoff/zts.toml --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) > $(SIGNOFF_OUT)/run.log 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_OUT)/run.log; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# A repair round on the final database, kept apart from the flow's own.
+FLOW_FILL = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_L)
+
+.PHONY: eco
+eco: finish
+	ZTS_DB=$(FLOW_BUILD)/final.odb ZTS_ECO_DB=$(FLOW_BUILD)/eco.odb ZTS_ROOT=$(CURDIR) \
+	    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 FILL_CELLS="$(FLOW_FILL)" \
+	    $(OPENROAD_BATCH) -log $(FLOW_BUILD)/eco.log flow/eco.tcl >/dev/null
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The lyt finds its LEFs from the results folder, so the DEF is written there.
+FLOW_LYT = $(FLOW_BUILD)/objects/asap7/zts/base/klayout.lyt
+
+images: finish
+	@mkdir -p doc/images
+	echo 'read_db $(FLOW_BUILD)/placed.odb; write_def $(FLOW_RESULTS)/zts_placed.def' > $(FLOW_BUILD)/write_def.tcl
+	$(OPENROAD_BATCH) $(FLOW_BUILD)/write_def.tcl >/dev/null
+	klayout -zz -rd in_file=$(FLOW_RESULTS)/zts_placed.def -rd tech_file=$(FLOW_LYT) \
+	    -rd out_file=doc/images/zts_placed.png -r scripts/layout_image.py
+	klayout -zz -rd in_file=$(FLOW_BUILD)/final.gds -rd tech_file=$(FLOW_LYT) \
+	    -rd out_file=doc/images/zts_routed.png -r scripts/layout_image.py
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports $(FLOW_BUILD)/*.hash

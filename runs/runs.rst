@@ -6,11 +6,14 @@ zts implementation runs
 ======
 
 Each row is one run of the flow from synthesis, with the figures of the last
-stage that it reached. Timing is at the slow corner (SS, 0.63 V, 100 C) in
-function mode, with 5% derates, the uncertainties and ideal clocks, on
-placement parasitics. Figures that rest on the memories' typical-only view
-are estimates. Overflow is the global placer's last overflow, and the DRC
-count is given once a run is routed.
+stage that it reached. Timing is in function mode, with 5% derates and the
+uncertainties, setup at the slow corner (SS, 0.63 V, 100 C) and hold at the
+fast corner (FF), on placement parasitics with ideal clocks up to
+placement and with propagated clocks after the tree. Figures that rest on
+the memories' typical-only view are estimates. Overflow is the global
+placer's last overflow up to placement and the global router's total
+overflow after it, and the DRC count is the detailed router's once a run is
+routed.
 
 ======== ========= ============ ======== ========== ======= ======== ===== ====== =======
 Run      Commit    Stage        WNS (ps) TNS (ps)   Hold    Overflow DRC   Cells  Util
@@ -18,9 +21,19 @@ Run      Commit    Stage        WNS (ps) TNS (ps)   Hold    Overflow DRC   Cells
 flow-01  ba4525c+  place        -130.5   -180419    +12.9   0.19     \-    80829  56.4 %
 flow-02  ba4525c+  place        -119.6   -102707    +12.8   0.19     \-    79720  56.0 %
 flow-03  ba4525c+  place        -70.4    -22569     +12.6   0.19     \-    79858  56.2 %
+flow-04  e324d0d+  cts          -9.6     -55        -4.8    \-       \-    95047  60.1 %
+flow-04  e324d0d+  groute       \-       \-         \-      0        \-    95975  60.3 %
+flow-05  e324d0d+  place        +41.2    0          -7.0    0.19     \-    76930  55.2 %
+flow-05  e324d0d+  cts          +18.3    0          -39.1   \-       \-    91742  59.8 %
+flow-05  e324d0d+  groute       \-       \-         \-      0        \-    96778  61.0 %
 ======== ========= ============ ======== ========== ======= ======== ===== ====== =======
 
-Both runs used RTL from the working tree on top of commit ba4525c, before it
-was committed. Cells are placed standard cells without taps and endcaps, and
-utilization counts cells, taps and macros over the core. The record of each
-run that decided something is in its own file (flow-01.rst).
+Runs flow-01 to flow-03 used RTL from the working tree on top of commit
+ba4525c, and flow-04 and later RTL from the working tree on top of e324d0d,
+before it was committed. Cells are placed standard cells without taps,
+endcaps and fill, and utilization counts cells, taps and macros over the
+core. Timing at global route is left out, because the report read the route
+guides and disagreed with the router's own repair by up to 40 ps of hold
+(flow-04.rst). Run flow-05 used a copy of the RTL frozen at its start. The
+record of each run that decided something is in its own file (flow-01.rst,
+flow-04.rst, flow-05.rst).

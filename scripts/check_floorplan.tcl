@@ -88,9 +88,19 @@ proc setting {key} {
 result routing_layers [expr {[setting MAX_ROUTING_LAYER] eq $signal_top && [setting MIN_ROUTING_LAYER] ne ""}] \
     "signals [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER]"
 
+# A hook pads if it is padding.tcl or sources it.
+proc pads {hook} {
+    set path [string map [list {$(ZTS_ROOT)} $::root] [setting $hook]]
+    if {[string match */flow/padding.tcl $path]} { return 1 }
+    if {![file exists $path]} { return 0 }
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return [regexp -line {^\s*source\s.*padding\.tcl\]?\s*$} $text]
+}
 set unpadded {}
 foreach hook {PRE_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL PRE_CTS_TCL PRE_GLOBAL_ROUTE_TCL} {
-    if {![string match */flow/padding.tcl [setting $hook]]} { lappend unpadded $hook }
+    if {![pads $hook]} { lappend unpadded $hook }
 }
 result padding_hooks [expr {![llength $unpadded]}] \
     [expr {[llength $unpadded] ? "no padding in $unpadded" : "padding set before every placement and legalization"}]

@@ -1,0 +1,170 @@
+# ----------------------------------------------------------------------------
+# check_clocks.tcl - clock skew, port registers and clock slew of zts
+# ----------------------------------------------------------------------------
+
+# Usage: ZTS_DB=final.odb ZTS_CORNER=slow|fast ZTS_MODE=func|shift
+#        openroad -exit scripts/check_clocks.tcl
+# One corner and one mode a session, on extracted parasitics. Exits 1 on any
+# failed or unrunnable item.
+
+set core_skew_ps     80.0
+set port_spread_ps   25.0
+set core_clock       clk
+set port_prefixes    {rast_ dt_ l2_}
+
+set failures 0
+proc result {name ok detail} {
+    global failures
+    puts [format "%s  %-16s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    if {!$ok} { incr failures }
+}
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+foreach name {ZTS_DB ZTS_CORNER ZTS_MODE} {
+    if {![info exists ::env($name)]} {
+        puts "FAIL  setup            $name is not set"
+        exit 1
+    }
+}
+set corner $::env(ZTS_CORNER)
+set mode $::env(ZTS_MODE)
+set process [dict get {slow SS fast FF} $corner]
+set sdc [dict get [list func $root/constraints/zts_func.sdc shift $root/constraints/zts_shift.sdc] $mode]
+puts "corner $corner, mode $mode"
+
+# ----------------------------------------------------------------------------
+# Session
+# ----------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach vt {L R SL} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_$date.lib*]
+    }
+}
+foreach name {fakeram7_128x64 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+    read_liberty $platform/lib/NLDM/$name.lib
+}
+read_db $::env(ZTS_DB)
+set ::clock_tree_built 1
+read_sdc $sdc
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# Slack of the corner and mode, for the run records
+puts [format "setup_wns %.1f ps, setup_tns %.1f ps, hold_wns %.1f ps" [sta::worst_slack -max] \
+    [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# ----------------------------------------------------------------------------
+# Sink latencies
+# ----------------------------------------------------------------------------
+
+# Latency of a register clock pin's rising edge, midway between its early
+# and late arrival, in ps.
+proc latency {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} { return "" }
+    return [expr {($early + $late) / 2.0}]
+}
+
+set latencies {}
+set missing {}
+foreach pin [all_registers -clock_pins -clock $core_clock] {
+    set value [latency $pin]
+    if {$value eq ""} { lappend missing [get_full_name $pin]; continue }
+    dict set latencies [get_full_name $pin] $value
+}
+if {![dict size $latencies]} {
+    result core_skew 0 "no register of $core_clock has a clock arrival"
+} else {
+    set values [dict values $latencies]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set skew [expr {$high - $low}]
+    result core_skew [expr {$skew <= $core_skew_ps && ![llength $missing]}] \
+        [format "%.1f ps across %d sinks of %s (latency %.1f to %.1f ps)%s" $skew [dict size $latencies] \
+            $core_clock $low $high [expr {[llength $missing] ? ", [llength $missing] without arrival" : ""}]]
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Registers at the ends of the paths from a port group's inputs and to its
+# outputs, by their clock pins
+proc clock_pin {pin} {
+    regsub {/[^/]+$} [get_full_name $pin] {} instance
+    return $instance/CLK
+}
+set port_registers {}
+foreach prefix $port_prefixes {
+    set inputs [get_ports -quiet ${prefix}* -filter "direction == input"]
+    set outputs [get_ports -quiet ${prefix}* -filter "direction == output"]
+    if {[llength $inputs]} {
+        foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+            dict set port_registers [clock_pin [get_property $path endpoint]] 1
+        }
+    }
+    if {[llength $outputs]} {
+        foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 4] {
+            dict set port_registers [clock_pin [get_property $path startpoint]] 1
+        }
+    }
+}
+set port_values {}
+foreach name [dict keys $port_registers] {
+    if {[dict exists $latencies $name]} { lappend port_values [dict get $latencies $name] }
+}
+if {[llength $port_values] < 2} {
+    result port_registers 0 "found [llength $port_values] port registers with a clock arrival"
+} else {
+    set mean [expr {[tcl::mathfunc::+ 0.0 {*}$port_values] / [llength $port_values]}]
+    set worst 0.0
+    foreach value $port_values { set worst [expr {max($worst, abs($value - $mean))}] }
+    result port_registers [expr {$worst <= $port_spread_ps}] \
+        [format "%d registers within %.1f ps of their mean latency %.1f ps (limit %.0f)" \
+            [llength $port_values] $worst $mean $port_spread_ps]
+}
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# Judged only where the SDC limits transition on clock paths.
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+set limit ""
+foreach line [split $text \n] {
+    if {[regexp {^\s*set_max_transition\s+(?:-clock_path\s+)?([0-9.]+)\s+.*-clock_path} $line -> value] ||
+        [regexp {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)} $line -> value]} {
+        set limit $value
+    }
+}
+if {$limit eq ""} {
+    puts [format "N/A   %-16s the SDC sets no set_max_transition -clock_path" clock_slew]
+} else {
+    set over {}
+    set pins 0
+    foreach pin [get_pins -hierarchical *] {
+        if {![get_property $pin is_clock]} continue
+        incr pins
+        set slew [get_property $pin slew_max]
+        if {$slew > $limit} { lappend over [format "%s %.1f" [get_full_name $pin] $slew] }
+    }
+    result clock_slew [expr {$pins > 0 && ![llength $over]}] \
+        "$pins clock pins, [llength $over] over $limit ps[expr {[llength $over] ? ", first [lindex $over 0]" : ""}]"
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$failures} {
+    puts "CLOCK CHECK FAILED: $failures"
+    exit 1
+}
+puts "CLOCK CHECK PASSED"
+exit 0
