@@ -57,8 +57,10 @@ hold endpoint at the 20 ps margin in the flow's own view.
 4 Detailed route
 ================
 
-Detailed routing started at 09:10 on 8 threads and was still running when
-this record was written, at 10:10. Its violations fell as follows.
+Detailed routing started at 09:10 on 8 threads. It was stopped at 10:12,
+during its fifth iteration, because its RTL (64 tracker entries) had been
+replaced by then and the machine was needed for the next RTL. Its violations
+fell as follows.
 
 ========== ==========
 Iteration  Violations
@@ -67,7 +69,12 @@ Iteration  Violations
 1          10,497
 2          9,436
 3          5,088
+4          4,925 (at 70% of the iteration, when stopped)
 ========== ==========
+
+The violations fall by about a third an iteration after the first, at about
+ten minutes an iteration and 30 GB. The next run, on the current RTL, is
+judged again at global route before it is routed.
 
 5 Stage times
 =============
@@ -92,7 +99,7 @@ Of the global-route stage, repair took most of the time: setup repair of
 
 Fill, GDS, the final report, the rule check, the clock check, the size
 check, the scan shift simulation of the final netlist and the sign-off run
-wait for detailed routing to end. The rule check, the clock check and the
+were not run, since detailed routing did not end. The rule check, the clock check and the
 scan shift simulation have been run only on earlier databases and on the
 netlist of a placed test database, so their trunk-layer and skew items
 have not yet judged a routed tree.
