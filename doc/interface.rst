@@ -308,9 +308,9 @@ only while a credit is held. ``REQUEST_CREDITS`` credits are held after
 The metadata cache holds 512 lines. Lines are fetched with kind-1 requests
 from an eight-entry fetch table, at most one fetch per line. The ingress
 probes the lines of each queued record and fetches those that are absent,
-ahead of the lookups, unless the prefetch is disabled or the fetch table is
-full. A miss whose line is absent and has no fetch pending starts one itself,
-ahead of probes.
+ahead of the lookups. A probe waits for a free fetch entry, and probes are
+dropped while the prefetch is disabled or a flush runs. A miss whose line is
+absent and has no fetch pending starts one itself, ahead of probes.
 
 A write-back acknowledgement updates the format of its tile in the cache when
 the line is present, and is kept and applied at install when the line's fetch

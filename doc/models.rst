@@ -17,25 +17,32 @@ them. Both are built at the smallest size at which requests collide, and
 both check ownership, data, order and progress.
 
 The runs of ``make model`` and their results are listed below. The verifiers
-are compiled with ``cc -O2 -mcx16`` and run single-threaded (Rumur
+are compiled with ``cc -O3 -mcx16`` and run single-threaded (Rumur
 2025.02.02), one at a time. A run that ends with an error, or is still
 running after five minutes, fails the target.
 
 ======================== ========================================= ========== ========
 Run                      Size                                      States     Time (s)
 ======================== ========================================= ========== ========
-``messages_fills``       2 records, 2 tokens, 1 write-back entry   1,385,540  108
-``messages_writebacks``  1 record, 1 token, 2 write-back entries   1,218,436  66
-``messages_flush``       2 records, 1 token, 1 write-back entry,   1,558,904  109
-                         flush
-``pipeline``             2 window records, 1 token entry           795,283    236
+``messages_fills``       2 records, 2 tokens, 1 write-back entry   1,386,548  91
+``messages_writebacks``  1 record, 1 token, 2 write-back entries   1,218,436  58
+``messages_flush``       2 records, 1 token, 1 write-back entry,   1,563,304  93
+                         flush, no probe while it runs
+``pipeline``             2 window records, 1 token entry,          795,283    193
+                         2 tracker entries
+``pipeline_one_entry``   2 window records, 1 token entry,          394,315    46
+                         1 tracker entry
 ======================== ========================================= ========== ========
 
 Every message run has three tiles, two ways, two tracker entries and one
-metadata fetch entry. The settled rules pass every run. ``make model`` also
-runs seven copies of the models, each with one rule taken out (section 5),
-and fails when a copy does not find its counterexample. The whole target
-takes about ten minutes.
+metadata fetch entry. The design as specified passes every run but the
+flush. Its flush lets a waiting probe start a fetch after the wait for the
+fetch table (5.9), so ``messages_flush`` is run with no probe made while a
+flush runs, which the design does not do. ``make model`` also runs eight
+copies of the models, seven with one rule taken out and one with the flush
+as built (section 5), and fails when a copy does not find its
+counterexample. The whole target takes about ten minutes, most of it in
+the pipeline run's liveness check.
 
 2 Message model
 ===============
@@ -47,11 +54,11 @@ Three tiles share one set of two ways. Tiles T0 and T1 lie in metadata line
 L0, and tile T2 in line L1, which takes the same word of the direct-mapped
 metadata cache. The model holds the tag store of the set with its dirty
 bits, the tracker entries and their sector requests, the metadata word, the
-fetch table with its overrides, the write-back queue with its order,
-acknowledged formats and superseded flags, the lookahead queue and release
-window, and the token table. Outside the block it holds the data array (the
-tile and version of each sector of each slot) and L2 (the newest version of
-each tile and its format).
+fetch table with its overrides, the probe register, the write-back queue
+with its order, acknowledged formats and superseded flags, the lookahead
+queue and release window, and the token table. Outside the block it holds
+the data array (the tile and version of each sector of each slot) and L2
+(the newest version of each tile and its format).
 
 The messages are the fill request of one sector (with its slot), the sector
 completion, the metadata fetch and its completion, the write-back request
@@ -59,9 +66,20 @@ and its acceptance, the acknowledgement with its format, the token and the
 retire notice. L2 answers requests in any order, takes write-back requests
 in the order offered, acknowledges them in any order, and chooses the
 format of every tile it stores. The depth test retires tokens in any order
-and may write every tile it was given. Whether a record's probe starts a
-fetch is a free choice, which stands in for the probe filter and a full
-fetch table.
+and may write every tile it was given.
+
+Whether a record probes its line is a free choice, which stands in for the
+probe filter. A probe that finds the fetch entry free takes it when the line
+is absent, at the record's acceptance. A probe that finds it taken waits in
+the probe register, of one line, and is made at a later step of its own once
+the entry is free, which also stands in for its wait for a macro cycle. No
+record is taken while the register holds a line and a fetch is pending, and
+each record taken replaces the register's line. A waiting probe may also be
+dropped, as when prefetch is disabled. The flush's last step, the clear of
+the metadata words, is a step of its own, during which an install is lost and
+at whose end the probe register is emptied. A probe waits only while the
+other line's fetch is in flight, which needs two records at once or a flush,
+so ``messages_writebacks`` does not reach it.
 
 2.2 Checks
 ----------
@@ -104,6 +122,18 @@ The message model does not cover the points below.
   acknowledgement at the head of the write-back queue is a step of its own.
 - The acknowledgement's read, compare and write of the metadata word is one
   step, so the restart on a conflicting install is not covered.
+- The metadata macros and their order of access are not modelled. A format
+  read is part of its miss's step, and the application of an
+  acknowledgement is a step taken at any time, which covers every delay that
+  format reads ranked above it can cause. That an acknowledgement read
+  refused once goes first in the next cycle, so that it is never refused for
+  ever, is assumed by the progress check and not shown.
+- With one fetch entry, the choice of the second free entry by a probe read
+  in a cycle in which a miss's format read is checked does not arise. A
+  probe that finds the entry free is made at its record's acceptance, so a
+  probe held back by the macros alone is not covered, and a line that is
+  present or pending when its record is taken is not kept in the probe
+  register.
 - Resets, stale returns and the sweep are not modelled.
 - The configurations leave out three records or tokens in flight at once
   and, apart from ``messages_writebacks``, a second write-back entry.
@@ -131,9 +161,14 @@ the next record enters the compare stage at that edge. The lookup in the
 tag-read stage reads its set again at the first edge without a write and
 moves on only with read data of its own. The tracker match is the one of the
 cycle in which the lookup moves. An entry is freed at an edge, the done
-channel is registered at that edge and valid for the next cycle, every
-holder and the window insert apply it, and the entry can be allocated again
-from the next edge on. There are no other stalls or bypasses.
+channel is registered at that edge and valid for the next cycle, and every
+holder and the window insert apply it.
+
+An allocation takes the lowest free entry. When no entry is free, it takes
+the entry that a last completion frees at the same edge, and the miss result
+so loaded ignores the done channel in the next cycle, which names the old
+fill (``alloc_reuse``). A held entry freed with format 0 is not taken at its
+own edge. There are no other stalls, forwarding or bypasses.
 
 In each cycle the environment chooses whether a record is offered, which
 entry (if any) is freed, whether a held entry sends its request, whether a
@@ -147,10 +182,12 @@ The pipeline model checks that a tile holds one way, that every window
 record, token and tracker entry has its tag in the word, that the compare
 stage works on the current word, that no lookup misses on a tile whose fill
 is in the tracker, that every lane or record that waits on an entry waits on
-the fill of its own tile (or on an entry that the done channel names), that a token names a way that holds
+the fill of its own tile (or on an entry that the done channel names, other
+than the one it was just given again), that a token names a way that holds
 its tile and leaves only after the fill of that tile is complete, that
 tokens leave in record order, and that from every state the pipeline can
-empty.
+empty. A cover statement makes the one-entry run fail unless an entry is
+taken at the edge that frees it.
 
 3.3 What it leaves out
 ----------------------
@@ -164,11 +201,13 @@ The pipeline model does not cover the points below.
   not covered.
 - One token entry. A second takes the run past five minutes.
 - With two ways, the two tracker entries can never both be busy while a
-  third miss allocates, so an entry freed and wanted at one edge is reached
-  only in the reuse run, which has one entry.
+  third miss allocates, so an entry freed and taken at one edge is reached
+  only in the runs with one entry (``pipeline_one_entry`` and
+  ``pipeline_reuse``).
 - Metadata, write-back holds and credits appear only as the free choices of
-  format, hold and grant. A fill has one sector, since only its last
-  completion reaches the done channel.
+  format, hold and grant, so fetches, probes and the metadata macros are not
+  in this model. A fill has one sector, since only its last completion
+  reaches the done channel.
 - The lookahead queue, the queue bypass and the output buffer are not
   modelled.
 
@@ -195,11 +234,25 @@ confirm.
   pins only. The message model asserts it on every victim.
 - A flush is assumed to exist so that another agent may rewrite tiles in L2
   between its end and the next record. The flush must then leave no format
-  in the cache or in a fetch that was read before its end.
+  in the cache or in a fetch that was read before its end, and no fetch in
+  flight. The design as built does not hold its probes during the flush,
+  which breaks this (5.9). No probe may read the metadata macros from the
+  flush start to its end, or else the wait of step 3 must also cover the
+  probe register and the probe's reserved entry. ``messages_flush`` passes
+  with the first of these.
 - The done channel carries one entry a cycle. The specification does not
   say which goes first when a registered last completion and a held entry
-  ending with format 0 meet in one cycle. The pipeline model lets either
-  go first and the other wait a cycle, and both orders pass.
+  ending with format 0 meet in one cycle (the RTL gives the channel to the
+  last completion). The pipeline model lets either go first and the other
+  wait a cycle, and both orders pass.
+- An entry is taken at the edge that frees it only when its last completion
+  frees it. A held entry that ends with format 0 is freed through the
+  zero-format pick and is free from the next edge, like any other.
+- Of the holders of an entry index, only the miss result loaded at the
+  reuse edge needs to ignore the done channel of the next cycle. Every other
+  holder took its index from a tracker match before that edge, and a match
+  that sees the new fill is registered after the channel has gone. The
+  pipeline model finds no case against this with one entry.
 - Pins only disappear while a record holds the compare stage, since no
   record enters the window meanwhile, so the victim may be chosen from pins
   registered one or two cycles before the tag write.
@@ -214,9 +267,10 @@ confirm.
 
 Each settlement of the second review, and each DR-01 and DR-02 rule of the
 pipeline, was taken out again, one at a time, and each run found the
-failing case that the rule prevents. No run of the
-settled rules found a counterexample against the specification. The table
-gives the runs, and each case is written out below as a directed test.
+failing case that the rule prevents. The flush of the design as built, with
+the probes of the present specification, fails as well (5.9), and that case
+is open. No other run found a counterexample against the specification. The
+table gives the runs, and each case is written out below as a directed test.
 
 ============================ ============ ======================================================
 Run                          Case         Error found
@@ -225,6 +279,7 @@ Run                          Case         Error found
 ``messages_ack_format``      R2-1         Cleared fill of a tile that has data
 ``messages_miss_fetch``      R2-4         Deadlock
 ``messages_flush_fetch``     R2-3         Cached format is not current
+``messages_flush_probe``     Open         Cached format is not current
 ``pipeline_replay``          DR-02        Compare stage works on an old word
 ``pipeline_insert_done``     DR-01        Window record waits on a freed entry
 ``pipeline_reuse``           DR-01        Token before the fill of its tile is complete
@@ -279,9 +334,9 @@ set.
 5.4 Miss waiting for a fetch that is never sent (R2-4)
 ------------------------------------------------------
 
-1. A record of T0 is taken and its probe of L0 is dropped, because L0 is
+1. A record of T0 is taken and its probe of L0 is left out, because L0 is
    among the last lines probed (it was installed and then replaced by L1)
-   or because the fetch table is full.
+   or because prefetch is disabled.
 2. A second record of T0 is taken and its probe is dropped as well.
 3. The first record misses. L0 is absent and no fetch is pending, and the
    miss waits for the fetch. The second record hits on the pending fill.
@@ -362,21 +417,79 @@ moves. The directed test is DR-01's, with the last completion (or the
 release of a held format-0 fill) at each edge from the record's tag read to
 one edge after its window insert.
 
-5.8 Entry allocated at the edge that frees it (DR-01)
------------------------------------------------------
+5.8 New fill taking the done channel of the old one (DR-01)
+-----------------------------------------------------------
 
-With one tracker entry E:
+The edges are those of the model, one apart, with one tracker entry E.
 
-1. Record A (T0) misses, is held, and gets E. Record B (T1) follows, misses,
-   and waits in the allocation queue because no entry is free.
-2. A's hold clears with format 0, so E is freed at edge e and the done
-   channel names E in cycle e.
-3. If B is allocated E at edge e, B's lane snoops the channel in cycle e and
-   is marked ready, with the clear flag, before its own fill is complete.
-4. B's token leaves while its fill has not been requested.
+1. Edge 3: record A (T0) enters the compare stage and misses. Its format
+   (nonzero, no hold) is registered at edge 4, way 0 is written at edge 6,
+   and E is allocated at edge 7 with A's request. A is inserted into the
+   window at edge 8, pending on E.
+2. Edge 8: record B (T1) enters the compare stage and misses. It is held
+   (its victim's write-back not yet taken, say) with format 0, so it needs
+   an entry. Way 1 is written at edge 11 and B waits in the allocation
+   queue, since E is in use.
+3. Edge 12: A's last completion, registered in cycle 11, frees E, and B is
+   allocated E at the same edge. In cycle 12 the done channel names E for
+   A's fill, and E holds B's held fill.
+4. Without the guard, B's miss result takes the channel in cycle 12, as A's
+   window record rightly does. B is inserted into the window at edge 13
+   ready and without its clear flag.
+5. A's token leaves at edge 14 and is retired. B's token leaves at edge 16,
+   while B's fill is still held in E, without its clear bit, so the depth
+   test reads a slot that holds neither T1's data nor the clear instruction.
 
-The specification frees E at edge e and allocates it again at edge e+1 at
-the earliest, so the channel never names an entry that holds a newer fill.
-The directed test fills all 64 entries, frees one by its last completion
-while a miss of another tile waits for an entry, and checks that the
-waiting miss's token leaves only after its own completion.
+The specification has the miss result loaded at the reuse edge ignore the
+channel in the next cycle (``alloc_reuse``). The directed test fills all 48
+entries, frees one by its last completion while a miss of another tile waits
+for an entry, with the waiting miss both held and not held, and checks that
+the waiting miss's token leaves only after its own completion (or, held with
+format 0, with its clear bit set).
+
+5.9 Probe fetch started during the flush's clear (open)
+-------------------------------------------------------
+
+In the model, with its one fetch entry, a record of T0 misses and fetches
+L0. A record of T2 is taken while that fetch is in flight, so its probe of
+L1 waits in the probe register. T2's own miss fetches L1 once the entry is
+free, both records get their tokens and are retired, and the probe is still
+waiting when the flush reaches its clear of the metadata words. It then
+finds L1 absent and fetches it. The fetch completes after the flush has
+ended and installs L1, and the rewrite of T2 in L2 that the flush allows
+leaves the cache with T2's old format.
+
+In the RTL the same case needs the probe held back until the fetch table
+empties at the end of step 3, which the order of access to the metadata
+macros allows. The cycles below are counted from the last install (cycle
+c). Line B is absent and lies in ``u_meta_even``.
+
+1. Before the flush, probes fill all eight fetch entries with fetches of
+   lines in ``u_meta_even``. The last record taken (a hit) loads B into the
+   probe register, where it waits, since no entry is free, and
+   ``rast_ready`` falls.
+2. ``flush_start`` is set. The flush drains, writes back every dirty line,
+   and waits in step 3 until the write-back queue is empty and no fetch is
+   valid. L2 holds the eight metadata completions back until the write-back
+   queue is empty.
+3. Cycles c-7 to c: the eight completions are installed one a cycle, each a
+   write of ``u_meta_even``, which ranks above a probe read. B's probe has a
+   free entry from cycle c-6 but not its macro.
+4. Cycle c+1: no fetch is valid, so step 3 ends (``writebacks_done``) and
+   step 4 starts at edge c+2. B's probe reads ``u_meta_even`` in cycle c+1
+   and reserves entry 0 at edge c+2. The reservation is not part of
+   ``fetch_idle``.
+5. Cycle c+2: B's check finds B absent with no fetch pending, and entry 0 is
+   valid from edge c+3. Its fetch is sent in the following cycles, while
+   the words are cleared, since probes are not held during the flush.
+6. L2 answers after the 256 clear cycles. The completion installs B with
+   the formats of that moment, after ``flush_done`` is set.
+7. Another agent rewrites a tile of B in L2 with a new format. The next miss
+   of that tile finds B present with the old format and requests the wrong
+   sectors, the failure of 5.5.
+
+``messages_flush`` passes when no probe is made from the flush start to its
+end. A directed test of the fix keeps a line waiting in the probe register
+through the flush as in steps 1 to 3 and checks that no kind-1 request is
+sent after step 3 has ended and that no metadata completion is taken after
+``flush_done``.

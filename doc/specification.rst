@@ -327,9 +327,12 @@ in which a miss's format read result is checked, since that miss may take
 the lowest at the same edge. A line is not probed while no such entry exists,
 so it stays in the probe register. In the next cycle the probe's check either
 fills the reserved entry, when the line is absent with no fetch pending, or
-lets it go. A line loaded into the probe register is therefore always
-probed, and never dropped for want of an entry. While
-prefetch is disabled the probe register is emptied without probes.
+lets it go. A line is never dropped for want of an entry while a fetch is
+pending, since ``rast_ready`` then holds the probe register (below). While
+prefetch is disabled, or a flush runs, the probe register is emptied without
+probes. A probe that started a fetch after the flush had found the fetch
+table empty would install a stale line after the flush (a counterexample of
+the message model, Casablanca-ZTS protocol models, section 5.9).
 
 ``rast_ready`` is also held low while any fetch is pending and the probe
 register holds, or is about to hold, lines not yet probed, so that a record

@@ -14,4 +14,13 @@ ci-function:
 # Four-state reset run, and its bad case
 ci-xsim: reset-xsim reset-xsim-case
 
-ci: ci-function ci-xsim ci-flow
+# The flow runs beside the function checks, each in a make of its own, so
+# that the flow's stages never run in parallel with each other.
+ci:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory ci-flow > $(BUILD)/ci-flow.log 2>&1 & flow=$$!; \
+	$(MAKE) --no-print-directory ci-function ci-xsim; function=$$?; \
+	wait $$flow; flow_status=$$?; \
+	cat $(BUILD)/ci-flow.log; \
+	echo "function and reset checks: exit $$function, flow through placement: exit $$flow_status"; \
+	test $$function -eq 0 && test $$flow_status -eq 0

@@ -5,7 +5,7 @@
 MODEL_BUILD   := $(abspath $(BUILD))/model
 MODEL_TIMEOUT := 300
 MODEL_RUMUR   := rumur --threads 1 --pack-state off --quiet
-MODEL_CC      := cc -O2 -mcx16
+MODEL_CC      := cc -O3 -mcx16
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -14,9 +14,11 @@ MODEL_CC      := cc -O2 -mcx16
 # Each run is a copy of a model with one constant changed: the model file,
 # the line as it stands, the line as the run has it, and for a run that must
 # fail the message that it must fail with.
-MODEL_PASS := messages_fills messages_writebacks messages_flush pipeline
+MODEL_PASS := messages_fills messages_writebacks messages_flush pipeline \
+              pipeline_one_entry
 MODEL_FAIL := messages_cleared_hold messages_ack_format messages_miss_fetch \
-              messages_flush_fetch pipeline_replay pipeline_insert_done pipeline_reuse
+              messages_flush_fetch messages_flush_probe pipeline_replay \
+              pipeline_insert_done pipeline_reuse
 
 messages_fills_model      := messages
 messages_fills_from       := CONFIGURATION  : 1;
@@ -26,13 +28,21 @@ messages_writebacks_model := messages
 messages_writebacks_from  := CONFIGURATION  : 1;
 messages_writebacks_to    := CONFIGURATION  : 2;
 
+# The flush passes only with no probe made while it runs, which the design
+# as built does not do (messages_flush_probe).
 messages_flush_model      := messages
-messages_flush_from       := CONFIGURATION  : 1;
-messages_flush_to         := CONFIGURATION  : 3;
+messages_flush_from       := CONFIGURATION  : 1; FLUSH_HOLDS_PROBES : false;
+messages_flush_to         := CONFIGURATION  : 3; FLUSH_HOLDS_PROBES : true;
 
 pipeline_model            := pipeline
 pipeline_from             := READ_REPLAY         : true;
 pipeline_to               := READ_REPLAY         : true;
+
+# With one entry, the only size at which an entry is taken at the edge that
+# frees it
+pipeline_one_entry_model  := pipeline
+pipeline_one_entry_from   := ENTRIES        : 2;
+pipeline_one_entry_to     := ENTRIES        : 1;
 
 # Review case 1: a format-0 fill that skips the write-back holds
 messages_cleared_hold_model  := messages
@@ -54,9 +64,16 @@ messages_miss_fetch_expect := deadlock
 
 # Review case 3: a flush that ends with a fetch in flight
 messages_flush_fetch_model  := messages
-messages_flush_fetch_from   := FLUSH_WAITS_FETCH  : true;  CONFIGURATION  : 1;
-messages_flush_fetch_to     := FLUSH_WAITS_FETCH  : false; CONFIGURATION  : 3;
+messages_flush_fetch_from   := FLUSH_WAITS_FETCH  : true;  CONFIGURATION  : 1; FLUSH_HOLDS_PROBES : false;
+messages_flush_fetch_to     := FLUSH_WAITS_FETCH  : false; CONFIGURATION  : 3; FLUSH_HOLDS_PROBES : true;
 messages_flush_fetch_expect := invariant "cached formats are current" failed
+
+# Open: the flush of the design as built, whose probes go on while the
+# metadata words are cleared
+messages_flush_probe_model  := messages
+messages_flush_probe_from   := CONFIGURATION  : 1;
+messages_flush_probe_to     := CONFIGURATION  : 3;
+messages_flush_probe_expect := invariant "cached formats are current" failed
 
 # DR-02: no read replay after a tag write
 pipeline_replay_model  := pipeline
@@ -70,11 +87,11 @@ pipeline_insert_done_from   := INSERT_APPLIES_DONE : true;
 pipeline_insert_done_to     := INSERT_APPLIES_DONE : false;
 pipeline_insert_done_expect := invariant "a pending lane waits on its own fill" failed
 
-# DR-01: an entry allocated at the edge that frees it, which needs a
-# tracker of one entry to be reached
+# DR-01: a new fill's result that takes the done channel in the cycle
+# after its entry was taken at the edge that freed it
 pipeline_reuse_model  := pipeline
-pipeline_reuse_from   := ENTRIES        : 2; REUSE_AFTER_FREE    : true;
-pipeline_reuse_to     := ENTRIES        : 1; REUSE_AFTER_FREE    : false;
+pipeline_reuse_from   := ENTRIES        : 2; REUSE_IGNORES_DONE  : true;
+pipeline_reuse_to     := ENTRIES        : 1; REUSE_IGNORES_DONE  : false;
 pipeline_reuse_expect := token before the fill of its tile is complete
 
 # ----------------------------------------------------------------------------

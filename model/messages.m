@@ -29,6 +29,11 @@ const
   MISS_STARTS_FETCH  : true;
   FLUSH_WAITS_FETCH  : true;
 
+  -- The design as built keeps probing while a flush runs. Set to true, no
+  -- probe is made from the flush start to its end, which the flush run
+  -- needs to pass.
+  FLUSH_HOLDS_PROBES : false;
+
   -- L2 chooses between format 0 and the format of SECTORS sectors, which
   -- shows every case of a stale format, unless every format is allowed.
   EVERY_FORMAT       : false;
@@ -134,7 +139,7 @@ type
     slot  : way_t;
   end;
 
-  flush_state : enum { FlushIdle, FlushDrain };
+  flush_state : enum { FlushIdle, FlushDrain, FlushClear };
 
 -- ----------------------------------------------------------------------------
 -- State
@@ -158,6 +163,10 @@ var
   meta_format  : array [tile_t] of format_t;
   fetch        : array [fetch_t] of fetch_record;
   meta_request : array [fetch_t] of meta_request_record;
+
+  -- probe register, the line of the last record taken not yet probed
+  probe_valid  : boolean;
+  probe_line   : line_t;
 
   -- write-back queue and the copies that L2 has taken
   queue        : array [queue_t] of queue_record;
@@ -627,6 +636,8 @@ begin
     meta_request[f].valid := false;
     undefine meta_request[f].line;
   end;
+  probe_valid := false;
+  undefine probe_line;
 
   for q : queue_t do
     FreeQueue(q);
@@ -655,11 +666,17 @@ end;
 -- Rasterizer and probe
 -- ----------------------------------------------------------------------------
 
--- The probe filter and a full fetch table may drop any probe, so whether a
--- record probes its line is a free choice.
+-- The probe filter may leave a record's line out of the probe register, so
+-- whether the record probes it is a free choice. A probe that finds a free
+-- fetch entry is made at once. Otherwise its line waits in the register,
+-- which every record taken replaces, and no record is taken while a fetch
+-- is pending and the register holds a line. A line present or pending
+-- when its record is taken is not kept, which leaves out its probe after
+-- a later fetch of the other line has replaced it.
 ruleset t : tile_t; probe : boolean do
 rule "record accepted"
   flush = FlushIdle & window[WINDOW_RECORDS-1].state = RecordEmpty
+  & !(probe_valid & !FetchesEmpty())
 ==>
 var
   i : position_t;
@@ -674,9 +691,36 @@ begin
   next_sequence := (next_sequence + 1) % 2;
   flushed := false;
 
-  if probe & !LinePresent(LineOf(t)) then
-    TakeFetch(LineOf(t));
+  probe_valid := false;
+  undefine probe_line;
+  if probe & FetchAvailable() then
+    if !LinePresent(LineOf(t)) then
+      TakeFetch(LineOf(t));
+    end;
+  elsif probe & !LinePresent(LineOf(t)) & !FetchPending(LineOf(t)) then
+    probe_valid := true;
+    probe_line := LineOf(t);
   end;
+  Advance();
+end;
+end;
+
+-- A waiting probe is made once an entry is free, at a step of its own that
+-- also stands in for its wait for a macro cycle. It takes the entry when
+-- its line is absent with no fetch pending, and lets it go otherwise. With
+-- prefetch disabled (enabled false) the register is emptied without a probe.
+ruleset enabled : boolean do
+rule "probe"
+  probe_valid
+  & (FetchAvailable() | !enabled)
+  & (flush = FlushIdle | !FLUSH_HOLDS_PROBES)
+==>
+begin
+  if enabled & !LinePresent(probe_line) then
+    TakeFetch(probe_line);
+  end;
+  probe_valid := false;
+  undefine probe_line;
   Advance();
 end;
 end;
@@ -1047,7 +1091,9 @@ begin
 end;
 end;
 
-rule "flush done"
+-- Step 4 clears the metadata words over 256 cycles, and an install in
+-- that time is lost. The probe register is emptied at its last cycle.
+rule "flush clear"
   flush = FlushDrain & WindowEmpty() & TokensEmpty() & WaysEmpty() & QueueEmpty()
   & (FetchesEmpty() | !FLUSH_WAITS_FETCH)
 ==>
@@ -1055,6 +1101,18 @@ begin
   meta_valid := false;
   undefine meta_line;
   undefine meta_format;
+  flush := FlushClear;
+end;
+
+rule "flush done"
+  flush = FlushClear
+==>
+begin
+  meta_valid := false;
+  undefine meta_line;
+  undefine meta_format;
+  probe_valid := false;
+  undefine probe_line;
   flush := FlushIdle;
   flushed := true;
 end;

@@ -19,10 +19,11 @@ const
   -- Each switch set to false takes one rule of the specification out again,
   -- so that its counterexample can be shown: the read replay after a tag
   -- write (DR-02), the done channel applied by the window insert (DR-01),
-  -- and an entry reused no earlier than the edge after its free (DR-01).
+  -- and the miss result of an entry taken at the edge that frees it, which
+  -- ignores the done channel of the next cycle (alloc_reuse).
   READ_REPLAY         : true;
   INSERT_APPLIES_DONE : true;
-  REUSE_AFTER_FREE    : true;
+  REUSE_IGNORES_DONE  : true;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -80,6 +81,7 @@ type
     cleared   : boolean;
     format    : format_t;
     held      : boolean;
+    reused    : boolean;
   end;
 
   window_record : record
@@ -198,12 +200,17 @@ begin
   error "no victim";
 end;
 
--- An allocation takes the lowest free entry. An entry freed at this edge is
--- not free yet, unless the reuse rule is taken out.
+-- An allocation takes the lowest free entry, else the entry that a last
+-- completion frees at this edge. A held entry freed with format 0 is not
+-- taken at its own edge.
+function AnyEntryFree() : boolean;
+begin
+  return exists e : entry_t do tracker[e].state = EntryFree endexists;
+end;
+
 function EntryAvailable(d : done_t) : boolean;
 begin
-  return (exists e : entry_t do tracker[e].state = EntryFree endexists)
-       | (!REUSE_AFTER_FREE & d != ENTRIES);
+  return AnyEntryFree() | (d != ENTRIES & tracker[d].state = EntryOut);
 end;
 
 function NewEntry(d : done_t) : entry_t;
@@ -256,6 +263,7 @@ begin
   undefine compare.cleared;
   undefine compare.format;
   undefine compare.held;
+  undefine compare.reused;
 
   for i : position_t do
     window[i].valid := false;
@@ -305,6 +313,7 @@ begin
   undefine compare.cleared;
   undefine compare.format;
   undefine compare.held;
+  undefine compare.reused;
 end;
 
 -- In each cycle the environment offers a record or none (offer), names the
@@ -336,6 +345,7 @@ var
   match_entry  : entry_t;
   hit          : boolean;
   hit_way      : way_t;
+  reused       : boolean;
   i            : position_t;
 begin
   write := false;
@@ -357,6 +367,8 @@ begin
   -- compare stage and miss sequencer
   insert := false;
   if compare.valid then
+    reused := compare.reused;
+    compare.reused := false;
     switch compare.phase
     case PhaseResolved:
       insert := !WindowFull() | released;
@@ -400,6 +412,7 @@ begin
       elsif grant & EntryAvailable(free) then
         allocated := true;
         new_entry := NewEntry(free);
+        compare.reused := !AnyEntryFree();
         compare.phase := PhaseResolved;
         compare.pending := true;
         compare.entry := new_entry;
@@ -407,9 +420,12 @@ begin
       end;
     end;
 
-    -- the lane snoops the done channel of this cycle
+    -- The lane snoops the done channel of this cycle. In the cycle after an
+    -- entry was taken at the edge that freed it, the channel names the old
+    -- fill, which the new fill's own result must not take.
     if compare.phase = PhaseResolved & compare.pending & !allocated
-       & Snooped(compare.entry) & (!insert | INSERT_APPLIES_DONE) then
+       & Snooped(compare.entry) & (!insert | INSERT_APPLIES_DONE)
+       & !(reused & REUSE_IGNORES_DONE) then
       compare.pending := false;
       compare.cleared := compare.allocator & channel_clear;
       undefine compare.entry;
@@ -498,6 +514,7 @@ begin
     compare.tile := lookup.tile;
     compare.sequence := lookup.sequence;
     compare.word := read_data;
+    compare.reused := false;
     if hit then
       compare.phase := PhaseResolved;
       compare.way := hit_way;
@@ -607,7 +624,7 @@ invariant "a fill has its tag"
 
 invariant "a pending lane waits on its own fill"
   (!compare.valid | compare.phase != PhaseResolved | !compare.pending
-   | Snooped(compare.entry)
+   | (Snooped(compare.entry) & !compare.reused)
    | (tracker[compare.entry].state != EntryFree & tracker[compare.entry].tile = compare.tile))
   & forall i : position_t do
       !window[i].valid | !window[i].pending | Snooped(window[i].entry)
@@ -619,3 +636,8 @@ invariant "the compare stage holds the current word"
 
 liveness "every record gets its token"
   Idle();
+
+-- With two ways, two entries are never both in use while a third miss
+-- allocates, so the same-edge reuse is reached only with one entry.
+cover "an entry is taken at the edge that frees it"
+  ENTRIES > 1 | (compare.valid & compare.reused);

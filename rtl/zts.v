@@ -440,6 +440,7 @@ module zts #(
         .clk                 (clk),
         .reset               (reset_meta),
         .prefetch_enable     (prefetch_enable),
+        .probe_hold          (flush_running),
         .format_read         (format_read),
         .format_read_line    (format_read_line),
         .format_grant        (format_grant),

@@ -6,6 +6,7 @@ module zts_meta (
     input  wire         clk,
     input  wire         reset,
     input  wire         prefetch_enable,
+    input  wire         probe_hold,
 
     // format reads of misses
     input  wire         format_read,
@@ -209,6 +210,10 @@ module zts_meta (
     wire probe_spare = format_checked;
     wire probe_room  = probe_spare ? spare_any : free_any;
 
+    // Probes are dropped while a flush runs. One that started a fetch after
+    // the flush found the table empty would install a stale line after it.
+    wire probe_allowed = prefetch_enable & ~probe_hold;
+
     genvar g;
 
     generate
@@ -224,7 +229,7 @@ module zts_meta (
             assign format_want[g]     = format_read & (format_read_line[0] == g);
             assign apply_read_here[g] = apply_want[g] & ~install_here[g] & ~(format_want[g] & ~apply_denied[g]);
             assign format_here[g]     = format_want[g] & ~install_here[g] & ~update_here[g] & ~apply_read_here[g];
-            assign probe_here[g]      = probe_valid & prefetch_enable & probe_room & (probe_line[0] == g) &
+            assign probe_here[g]      = probe_valid & probe_allowed & probe_room & (probe_line[0] == g) &
                                         ~install_here[g] & ~update_here[g] & ~apply_read_here[g] &
                                         ~format_here[g];
 
@@ -289,7 +294,7 @@ module zts_meta (
     );
 
     assign format_grant = format_here != 2'd0;
-    assign probe_take   = (probe_here != 2'd0) | (probe_valid & ~prefetch_enable);
+    assign probe_take   = (probe_here != 2'd0) | (probe_valid & ~probe_allowed);
 
     always @(posedge clk) begin
         format_held <= format_read_line;

@@ -167,9 +167,9 @@ module zts_tracker #(
     reg  [6:0] zero_pick_entry;
     wire       zero_used = zero_pick_valid & ~completion_last;
 
-    // The done channel is registered at the edge that frees the entry, and
-    // an entry is allocated again one edge later at the earliest, so the
-    // channel never names an entry in use by a new fill.
+    // The done channel is registered at the edge that frees the entry. An
+    // entry reused at that same edge is named by the channel in the next
+    // cycle, so the new fill's own miss result ignores the channel then.
     always @(posedge clk) begin
         if (reset) begin
             done_valid <= 1'b0;
