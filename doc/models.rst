@@ -35,12 +35,11 @@ Run                      Size                                      States     Ti
 ======================== ========================================= ========== ========
 
 Every message run has three tiles, two ways, two tracker entries and one
-metadata fetch entry. The design as specified passes every run but the
-flush. Its flush lets a waiting probe start a fetch after the wait for the
-fetch table (5.9), so ``messages_flush`` is run with no probe made while a
-flush runs, which the design does not do. ``make model`` also runs eight
-copies of the models, seven with one rule taken out and one with the flush
-as built (section 5), and fails when a copy does not find its
+metadata fetch entry. The design passes every run. Its flush first let a
+waiting probe start a fetch after the wait for the fetch table (5.9), and
+probes are now dropped while a flush runs, which ``messages_flush`` models.
+``make model`` also runs eight copies of the models, each with one rule
+taken out (section 5), and fails when a copy does not find its
 counterexample. The whole target takes about ten minutes, most of it in
 the pipeline run's liveness check.
 
@@ -235,11 +234,8 @@ confirm.
 - A flush is assumed to exist so that another agent may rewrite tiles in L2
   between its end and the next record. The flush must then leave no format
   in the cache or in a fetch that was read before its end, and no fetch in
-  flight. The design as built does not hold its probes during the flush,
-  which breaks this (5.9). No probe may read the metadata macros from the
-  flush start to its end, or else the wait of step 3 must also cover the
-  probe register and the probe's reserved entry. ``messages_flush`` passes
-  with the first of these.
+  flight. No probe reads the metadata macros from the flush start to its
+  end (5.9), and ``messages_flush`` passes with that rule.
 - The done channel carries one entry a cycle. The specification does not
   say which goes first when a registered last completion and a held entry
   ending with format 0 meet in one cycle (the RTL gives the channel to the
@@ -267,9 +263,10 @@ confirm.
 
 Each settlement of the second review, and each DR-01 and DR-02 rule of the
 pipeline, was taken out again, one at a time, and each run found the
-failing case that the rule prevents. The flush of the design as built, with
-the probes of the present specification, fails as well (5.9), and that case
-is open. No other run found a counterexample against the specification. The
+failing case that the rule prevents. The flush with probes left running
+(5.9) was a counterexample against the design, which now drops probes while
+a flush runs. No other run found a counterexample against the
+specification. The
 table gives the runs, and each case is written out below as a directed test.
 
 ============================ ============ ======================================================

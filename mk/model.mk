@@ -28,8 +28,8 @@ messages_writebacks_model := messages
 messages_writebacks_from  := CONFIGURATION  : 1;
 messages_writebacks_to    := CONFIGURATION  : 2;
 
-# The flush passes only with no probe made while it runs, which the design
-# as built does not do (messages_flush_probe).
+# The flush runs with no probe made while it runs, as the design drops them;
+# messages_flush_probe keeps probing and must fail.
 messages_flush_model      := messages
 messages_flush_from       := CONFIGURATION  : 1; FLUSH_HOLDS_PROBES : false;
 messages_flush_to         := CONFIGURATION  : 3; FLUSH_HOLDS_PROBES : true;

@@ -29,9 +29,8 @@ const
   MISS_STARTS_FETCH  : true;
   FLUSH_WAITS_FETCH  : true;
 
-  -- The design as built keeps probing while a flush runs. Set to true, no
-  -- probe is made from the flush start to its end, which the flush run
-  -- needs to pass.
+  -- Set to true, no probe is made from the flush start to its end, as in
+  -- the design. The runs that leave probes running set it to false.
   FLUSH_HOLDS_PROBES : false;
 
   -- L2 chooses between format 0 and the format of SECTORS sectors, which
