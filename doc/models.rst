@@ -276,7 +276,7 @@ Run                          Case         Error found
 ``messages_ack_format``      R2-1         Cleared fill of a tile that has data
 ``messages_miss_fetch``      R2-4         Deadlock
 ``messages_flush_fetch``     R2-3         Cached format is not current
-``messages_flush_probe``     Open         Cached format is not current
+``messages_flush_probe``     Flush        Cached format is not current
 ``pipeline_replay``          DR-02        Compare stage works on an old word
 ``pipeline_insert_done``     DR-01        Window record waits on a freed entry
 ``pipeline_reuse``           DR-01        Token before the fill of its tile is complete
@@ -444,8 +444,8 @@ for an entry, with the waiting miss both held and not held, and checks that
 the waiting miss's token leaves only after its own completion (or, held with
 format 0, with its clear bit set).
 
-5.9 Probe fetch started during the flush's clear (open)
--------------------------------------------------------
+5.9 Probe fetch started during the flush's clear
+------------------------------------------------
 
 In the model, with its one fetch entry, a record of T0 misses and fetches
 L0. A record of T2 is taken while that fetch is in flight, so its probe of
@@ -484,6 +484,10 @@ c). Line B is absent and lies in ``u_meta_even``.
 7. Another agent rewrites a tile of B in L2 with a new format. The next miss
    of that tile finds B present with the old format and requests the wrong
    sectors, the failure of 5.5.
+
+The design now drops probes while a flush runs (``probe_hold`` of
+``u_meta``), so no probe reads the macros from step 1 of the flush on, and the
+case cannot arise. The bench run ``test=flush`` has no directed test of it yet.
 
 ``messages_flush`` passes when no probe is made from the flush start to its
 end. A directed test of the fix keeps a line waiting in the probe register
