@@ -153,7 +153,7 @@ ci-flow: place early check-floorplan check-floorplan-fails
 FLOW_SCAN := $(FLOW_BUILD)/scan
 
 .PHONY: scan-shift scan-shift-fails check-rules check-rules-fails check-clocks \
-	check-clocks-fails check-size check-size-fails flow-checks signoff images
+	check-clocks-fails check-size check-size-fails flow-checks signoff images placed-image
 
 scan-shift: finish
 	@mkdir -p $(FLOW_SCAN)
@@ -262,12 +262,17 @@ eco: finish
 # The lyt finds its LEFs from the results folder, so the DEF is written there.
 FLOW_LYT = $(FLOW_BUILD)/objects/asap7/zts/base/klayout.lyt
 
-images: finish
+# The placed picture draws the flops by unit, since the flat netlist names
+# only flops after their unit.
+placed-image: place
 	@mkdir -p doc/images
-	echo 'read_db $(FLOW_BUILD)/placed.odb; write_def $(FLOW_RESULTS)/zts_placed.def' > $(FLOW_BUILD)/write_def.tcl
-	$(OPENROAD_BATCH) $(FLOW_BUILD)/write_def.tcl >/dev/null
-	klayout -zz -rd in_file=$(FLOW_RESULTS)/zts_placed.def -rd tech_file=$(FLOW_LYT) \
-	    -rd out_file=doc/images/zts_placed.png -r scripts/layout_image.py
+	ZTS_DB=$(FLOW_BUILD)/placed.odb ZTS_OUT=$(FLOW_BUILD)/placed_boxes.txt \
+	    $(OPENROAD_BATCH) scripts/floorplan_dump.tcl >/dev/null
+	klayout -zz -rd in_file=$(FLOW_BUILD)/placed_boxes.txt -rd out_file=doc/images/zts_placed.png \
+	    -rd width=640 -r scripts/floorplan_image.py
+
+images: placed-image finish
+	@mkdir -p doc/images
 	klayout -zz -rd in_file=$(FLOW_BUILD)/final.gds -rd tech_file=$(FLOW_LYT) \
 	    -rd out_file=doc/images/zts_routed.png -r scripts/layout_image.py
 

@@ -26,10 +26,11 @@ flow-04  e324d0d+  groute       \-       \-         \-      0        \-    95975
 flow-05  e324d0d+  place        +41.2    0          -7.0    0.19     \-    76930  55.2 %
 flow-05  e324d0d+  cts          +18.3    0          -39.1   \-       \-    91742  59.8 %
 flow-05  e324d0d+  groute       \-       \-         \-      0        \-    96778  61.0 %
+flow-06  00a720e   place        +48.5    0          -8.5    0.19     \-    71836  55.3 %
 ======== ========= ============ ======== ========== ======= ======== ===== ====== =======
 
 Runs flow-01 to flow-03 used RTL from the working tree on top of commit
-ba4525c, and flow-04 and later RTL from the working tree on top of e324d0d,
+ba4525c, and flow-04 and flow-05 RTL from the working tree on top of e324d0d,
 before it was committed. Cells are placed standard cells without taps,
 endcaps and fill, and utilization counts cells, taps and macros over the
 core. Timing at global route is left out, because the report read the route
@@ -37,3 +38,9 @@ guides and disagreed with the router's own repair by up to 40 ps of hold
 (flow-04.rst). Run flow-05 used a copy of the RTL frozen at its start. The
 record of each run that decided something is in its own file (flow-01.rst,
 flow-04.rst, flow-05.rst).
+
+Run flow-06 is ``make ci-flow`` on a clean clone of commit 00a720e, whose RTL
+is that of 9edb259 (48 tracker entries), on 8 threads: synthesis 230 s
+(73,638 cells, 12,364 flops), floorplan 77 s, placement 483 s. Its hold
+figure is at the fast corner with ideal clocks, and its SLVT share is 10.8%
+of placed cells.
