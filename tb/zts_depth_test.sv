@@ -27,6 +27,7 @@ module zts_depth_test (
   int           retire_min;
   int           retire_max;
   bit           retire_in_order;
+  bit           retire_shuffled;
   bit           garbage_in_reset;
   int unsigned  hold_tile[int unsigned];
 
@@ -48,6 +49,7 @@ module zts_depth_test (
     retire_min        = 2;
     retire_max        = 30;
     retire_in_order   = 0;
+    retire_shuffled   = 0;
     garbage_in_reset  = 0;
     taken             = 0;
     bubbles           = 0;
@@ -108,6 +110,13 @@ module zts_depth_test (
         end
         if (retire_in_order) break;
       end
+      if (retire_shuffled && pick >= 0) begin
+        int due[$];
+        due.delete();
+        for (int i = pick; i < retires.size(); i++)
+          if (retires[i].due <= reference.cycle && !held(retires[i].index)) due.push_back(i);
+        pick = due[random.range(0, due.size() - 1)];
+      end
       if (stale_index.size() > 0) begin
         logic [5:0] index;
         index = stale_index.pop_front();
@@ -126,7 +135,10 @@ module zts_depth_test (
         dt_retire_dirty <= retires[pick].dirty;
         retires.delete(pick);
       end else begin
+        // Idle payload at random
         dt_retire_valid <= 0;
+        dt_retire_token <= 6'(random.next());
+        dt_retire_dirty <= 4'(random.next());
       end
     end
   end

@@ -54,6 +54,7 @@ module zts_l2_model (
   int           ack_min;
   int           ack_max;
   bit           garbage_in_reset;
+  bit           hold_next_ack;
   int           forced_format[int unsigned];
   int unsigned  hold_address[int unsigned];
   int unsigned  hold_ack_tile[int unsigned];
@@ -71,6 +72,7 @@ module zts_l2_model (
   longint       fetch_requests_seen;
   longint       writebacks_taken;
   logic [28:0]  fetch_log[$];
+  longint       first_request_cycle[int unsigned];
   random_source random;
 
   initial begin
@@ -91,6 +93,7 @@ module zts_l2_model (
     ack_min             = 4;
     ack_max             = 45;
     garbage_in_reset    = 0;
+    hold_next_ack       = 0;
     wb_offer            = 0;
     wb_offered          = 0;
     sector_completions  = 0;
@@ -213,6 +216,7 @@ module zts_l2_model (
           fetch_requests_seen++;
           fetch_log.push_back(item.line);
         end else begin
+          if (!first_request_cycle.exists(item.tile)) first_request_cycle[item.tile] = reference.cycle;
           item.word = {2'd0, item.entry[6:0], item.sector[1:0], 21'd0};
           item.due  = reference.cycle - 1 + random.range(latency_min, latency_max);
           item.held = hold_address.exists(item.tile);
@@ -243,6 +247,7 @@ module zts_l2_model (
         end
       end else begin
         l2_cpl_valid <= 0;
+        l2_cpl       <= random.next();
       end
 
       // Credit, one a cycle
@@ -268,7 +273,8 @@ module zts_l2_model (
         item.index  = int'(l2_wb[47:44]);
         item.tile   = l2_wb[31:0];
         item.due    = reference.cycle - 1 + random.range(ack_min, ack_max);
-        item.held   = hold_ack_tile.exists(item.tile);
+        item.held   = hold_ack_tile.exists(item.tile) || hold_next_ack;
+        hold_next_ack = 0;
         item.stale  = 0;
         acks.push_back(item);
         writebacks_taken++;
@@ -292,6 +298,7 @@ module zts_l2_model (
         acks.delete(pick);
       end else begin
         l2_wb_ack_valid <= 0;
+        l2_wb_ack       <= 6'(random.next());
       end
     end
   end

@@ -64,6 +64,7 @@ module zts_rasterizer (
         offered     <= 1;
       end else begin
         rast_valid  <= 0;
+        rast_record <= {random.next(), random.next()};
         offered     <= 0;
       end
     end

@@ -844,7 +844,45 @@ module zts_tb;
     reference.clear_percent = 10;
     random_traffic(random, 600, 3);
     wait_quiet(20000, "tokens mixed");
+    case_token_table(random);
     check_counters("tokens");
+  endtask
+
+  // Every token index outstanding at once and retired in random order, over
+  // every set of every bank, with misses that evict unpinned lines; then
+  // every line is evicted, so that each dirty bit is seen at its write-back.
+  task automatic case_token_table(random_source random);
+    quiet_models();
+    u_dt.retire_shuffled    = 1;
+    u_dt.retire_min         = 250;
+    u_dt.retire_max         = 400;
+    u_l2.latency_min        = 1;
+    u_l2.latency_max        = 40;
+    reference.dirty_percent = 50;
+    reference.clear_percent = 10;
+    reference.tokens_outstanding_max = 0;
+    for (int t = 0; t < TOKEN_ENTRIES; t++) reference.token_index_used[t] = 0;
+    for (int i = 0; i < 640; i++) begin
+      int set;
+      set = random.range(0, 127);
+      u_rast.send(make_tile(random.chance(60) ? 0 : random.range(1, 5), 2 * (set % 16), 2 * (set / 16)),
+                  4'(random.range(1, 15)));
+      `ZTS_WAIT(u_rast.backlog() <= 16, 20000, "rasterizer backlog")
+    end
+    wait_quiet(20000, "token table full");
+    if (reference.tokens_outstanding_max < TOKEN_ENTRIES)
+      reference.fail($sformatf("token table: at most %0d tokens outstanding; the case is not reached",
+                               reference.tokens_outstanding_max));
+    for (int t = 0; t < TOKEN_ENTRIES; t++)
+      if (!reference.token_index_used[t]) reference.fail($sformatf("token table: index %0d never given", t));
+
+    u_dt.retire_shuffled = 0;
+    u_dt.retire_min      = 2;
+    u_dt.retire_max      = 30;
+    for (int surface = 8; surface < 12; surface++)
+      for (int set = 0; set < 128; set++)
+        u_rast.send(make_tile(surface, 2 * (set % 16), 2 * (set / 16)), 4'b1111);
+    wait_quiet(30000, "token table eviction");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1283,6 +1321,254 @@ module zts_tb;
     write_register(ADDRESS_CONTROL, 1);
   endtask
 
+  // Holds on the upper tracker entries. Thirty-two fills wait for their
+  // sectors, so that sixteen fills take entries 32 to 47: refills of tiles
+  // whose write-backs are not yet acknowledged, some written clear (passes 0
+  // and 1, the lines replaced in the metadata cache in pass 1), misses on
+  // lines whose fetches are pending (pass 2), or, in pass 3, refills whose
+  // write-backs are acknowledged but wait behind an older one that is not.
+  task automatic case_held_entries();
+    for (int pass = 0; pass < 4; pass++) begin
+      logic [31:0] tiles[16];
+      logic [31:0] filling[32];
+      int          order[16];
+      int          area;
+      int          set;
+      int          held;
+      string       where;
+      where = $sformatf("held entries pass %0d", pass);
+      core_reset(core_reset_cycles);
+      quiet_models();
+      area = fresh_region();
+      void'(fresh_region());
+      set  = 100 + pass;
+      for (int w = 0; w < 4; w++)
+        for (int b = 0; b < 4; b++) begin
+          tiles[4 * w + b] = set_tile(b, set, w + 1, area);
+          reference.set_format(tiles[4 * w + b], (pass == 2) ? (w + b) % 4 : 1 + (w + b) % 3);
+        end
+      held = (pass == 3) ? 1 : 16;
+
+      if (pass != 2) begin
+        // Four dirty ways of one set in every bank
+        reference.dirty_percent = 100;
+        reference.clear_percent = 25;
+        for (int w = 0; w < 4; w++) u_rast.send(tiles[4 * w], 4'b1111);
+        wait_quiet(2000, {where, " dirty tiles"});
+        reference.clear_percent = 0;
+
+        // Clean tiles evict them, with the acknowledgements held (in pass
+        // 3 that of the first write-back alone)
+        reference.dirty_percent = 0;
+        u_l2.hold_next_ack = (pass == 3);
+        for (int i = 0; i < 16; i++) begin
+          if (pass != 3) u_l2.hold_ack(tiles[i]);
+          u_l2.forced_format[tiles[i]] = 1 + (1 + (i / 4 + i % 4) % 3) % 3;
+        end
+        for (int w = 0; w < 4; w++) u_rast.send(set_tile(0, set, w + 5, area), 4'b1111);
+        `ZTS_WAIT(u_rast.backlog() == 0 && reference.expected.size() == 0 && u_dt.retires.size() == 0 &&
+                  reference.entries_busy == 0 && reference.writebacks_outstanding() == held, 3000, {where, " eviction"})
+        for (int i = 0; i < 16; i++) held -= u_l2.held_acks(tiles[i]);
+        if (held != 0) reference.fail($sformatf("%s: %0d write-backs not held; the case is not reached", where, held));
+        // Lines of the tiles replaced in the metadata cache, as in
+        // evict_metadata_line, while the write-backs stay outstanding
+        if (pass == 1) begin
+          for (int w = 0; w < 4; w++)
+            for (int k = 1; k <= 5; k++) begin
+              logic [31:0] other;
+              other = tiles[4 * w] ^ 32'h0000_0001;
+              other[31:28] = other[31:28] ^ 4'(k);
+              send_tile(other);
+            end
+          `ZTS_WAIT(u_rast.backlog() == 0 && reference.expected.size() == 0 && u_dt.retires.size() == 0 &&
+                    reference.entries_busy == 0 && reference.fetches_outstanding() == 0, 3000,
+                    {where, " metadata eviction"})
+        end
+      end else begin
+        for (int w = 0; w < 4; w++) u_l2.hold(32'(tile_line(tiles[4 * w])));
+      end
+
+      // Entries 0 to 31 wait for their sectors
+      for (int r = 0; r < 8; r++) begin
+        for (int b = 0; b < 4; b++) begin
+          filling[4 * r + b] = set_tile(b, set + 3 + r, 1, area + 1);
+          reference.set_format(filling[4 * r + b], 1);
+          u_l2.hold(filling[4 * r + b]);
+        end
+        u_rast.send(filling[4 * r], 4'b1111);
+      end
+      `ZTS_WAIT(reference.entries_busy == 32, 2000, {where, " thirty-two fills"})
+
+      // Sixteen held fills, in pass 3 with their sectors outstanding until
+      // the older write-back is acknowledged
+      if (pass == 3) for (int i = 0; i < 16; i++) u_l2.hold(tiles[i]);
+      for (int w = 0; w < 4; w++) u_rast.send(tiles[4 * w], 4'b1111);
+      cycles(120);
+      for (int i = 0; i < 16; i++) order[i] = (7 * i + 3 * pass) % 16;
+      if (pass == 1) begin
+        for (int i = 0; i < 32; i++) u_l2.release_address(filling[i], reference.cycle + i);
+        cycles(60);
+      end
+      for (int i = 0; i < 16; i++) begin
+        if (pass != 2) u_l2.release_ack(tiles[order[i]], reference.cycle);
+        else if (order[i] < 4) u_l2.release_address(32'(tile_line(tiles[4 * order[i]])), reference.cycle);
+        cycles(1 + (i * 5) % 7);
+      end
+      cycles(60);
+      for (int i = 0; i < 32; i++) u_l2.release_address(filling[i], reference.cycle + i);
+      if (pass == 3) for (int i = 0; i < 16; i++) u_l2.release_address(tiles[i], reference.cycle + i);
+      wait_quiet(3000, where);
+
+      // Every refilled tile holds its data. It is written again and
+      // evicted while the entries that filled it are free, then read back.
+      reference.dirty_percent = 100;
+      for (int w = 0; w < 4; w++) u_rast.send(tiles[4 * w], 4'b1111);
+      wait_quiet(1000, {where, " hits"});
+      reference.dirty_percent = 0;
+      for (int w = 0; w < 4; w++) u_rast.send(set_tile(0, set, w + 9, area), 4'b1111);
+      wait_quiet(2000, {where, " second eviction"});
+      for (int w = 0; w < 4; w++) u_rast.send(tiles[4 * w], 4'b1111);
+      wait_quiet(2000, {where, " second refill"});
+      for (int i = 0; i < 16; i++) u_l2.forced_format.delete(tiles[i]);
+    end
+  endtask
+
+  // Acknowledgements against the format reads of misses in the same
+  // metadata macro. Sixteen write-backs of tiles whose lines are cached are
+  // acknowledged one at a time, each at an offset of -8 to 7 cycles from a
+  // record that misses, so that the update of the line meets a format read
+  // in some cycle. The format read goes first, so the miss keeps the timing
+  // of the miss path, and the tiles are then refilled with the acknowledged
+  // format.
+  task automatic case_acknowledgement_updates();
+    logic [31:0] tiles[16];
+    logic [31:0] written[16];
+    logic [31:0] misses[16];
+    int          area;
+    int          set;
+    string       where;
+    where = "acknowledgement updates";
+    core_reset(core_reset_cycles);
+    quiet_models();
+    area = fresh_region();
+    void'(fresh_region());
+    set  = 20;
+    for (int i = 0; i < 16; i++) begin
+      tiles[i] = set_tile(i % 4, set, i / 4 + 1, area);
+      reference.set_format(tiles[i], 1);
+      u_l2.forced_format[tiles[i]] = 3;
+      u_l2.hold_ack(tiles[i]);
+    end
+    for (int w = 0; w < 4; w++) u_rast.send(tiles[4 * w], 4'b1111);
+    wait_quiet(2000, {where, " dirty tiles"});
+    reference.dirty_percent = 0;
+    for (int w = 0; w < 4; w++) u_rast.send(set_tile(0, set, w + 5, area), 4'b1111);
+    `ZTS_WAIT(u_rast.backlog() == 0 && reference.expected.size() == 0 && u_dt.retires.size() == 0 &&
+              reference.entries_busy == 0 && u_l2.acks.size() == 16, 3000, {where, " eviction"})
+    foreach (u_l2.acks[i]) written[i] = u_l2.acks[i].tile;
+    for (int i = 0; i < 16; i++) begin
+      misses[i] = set_tile(i % 4, 8 * i + 2 * int'(tile_line(written[i])[0]), 1, area + 1);
+      reference.set_format(misses[i], 1 + i % 3);
+      send_tile(misses[i] ^ 32'h1);
+    end
+    `ZTS_WAIT(u_rast.backlog() == 0 && reference.expected.size() == 0 && u_dt.retires.size() == 0 &&
+              reference.entries_busy == 0 && reference.fetches_outstanding() == 0, 2000, {where, " lines of the misses"})
+    cycles(4);
+
+    // Acknowledged in queue order, each beside a miss in the macro of its line
+    for (int i = 0; i < 16; i++) begin
+      logic [31:0] miss;
+      int          offset;
+      offset = i - 8;
+      miss   = misses[i];
+      if (offset < 0) begin
+        send_tile(miss);
+        cycles(-offset);
+        u_l2.release_ack(written[i], reference.cycle);
+      end else begin
+        u_l2.release_ack(written[i], reference.cycle);
+        cycles(offset);
+        send_tile(miss);
+      end
+      cycles(40);
+      // The first miss of a record on an idle block, with its line cached
+      // and an invalid victim, has its first sector on l2_req in cycle 8.
+      if (!u_l2.first_request_cycle.exists(miss))
+        reference.fail($sformatf("%s: no sector request for tile %h", where, miss));
+      else if (u_l2.first_request_cycle[miss] - reference.accept_cycle_of[miss] != 8)
+        reference.fail($sformatf("%s: first sector of tile %h in cycle %0d, not 8, with the acknowledgement %0d cycles after the record",
+                                 where, miss, u_l2.first_request_cycle[miss] - reference.accept_cycle_of[miss], -offset));
+    end
+    wait_quiet(2000, where);
+
+    // Refills with the acknowledged format
+    for (int w = 0; w < 4; w++) u_rast.send(tiles[4 * w], 4'b1111);
+    wait_quiet(2000, {where, " refill"});
+    for (int i = 0; i < 16; i++) u_l2.forced_format.delete(tiles[i]);
+  endtask
+
+  // A probe of a line that differs from a pending fetch in one bit of the
+  // line address, each bit in turn, while every fetch entry is busy. The
+  // lookups stall behind a set whose ways are pinned, so only the probe can
+  // fetch the line once an entry is free.
+  task automatic case_probe_near_line();
+    random_source random;
+    random = new(seed + 61);
+    for (int position = 0; position < 29; position++) begin
+      logic [31:0] pinned[4];
+      logic [28:0] lines[8];
+      logic [28:0] line_at[8];
+      logic [28:0] near;
+      logic [28:0] release_line;
+      longint      target;
+      int          area;
+      int          entry;
+      int          from;
+      string       where;
+      where = $sformatf("probe near line bit %0d", position);
+      quiet_models();
+      area   = fresh_region();
+      target = u_dt.taken + 4;
+      for (int i = 0; i < 4; i++) begin
+        pinned[i] = set_tile(3, 77, i, area);
+        u_dt.hold(pinned[i]);
+        send_tile(pinned[i]);
+      end
+      wait_tokens(target, 2000, {where, " pinning"});
+      send_tile(set_tile(3, 77, 9, area));
+      cycles(40);
+
+      // Eight fetches held, each line with the bit set
+      for (int j = 0; j < 8; j++) begin
+        lines[j] = 29'(random.next()) | (29'h1 << position);
+        u_l2.hold(32'(lines[j]));
+        send_tile(line_tile(lines[j], j % 8));
+      end
+      `ZTS_WAIT(reference.fetches_outstanding() == FETCH_ENTRIES, 1000, {where, " full fetch table"})
+      foreach (line_at[e]) line_at[e] = 0;
+      foreach (u_l2.completions[i])
+        if (u_l2.completions[i].kind == 1 && u_l2.completions[i].entry < FETCH_ENTRIES)
+          line_at[u_l2.completions[i].entry] = u_l2.completions[i].line;
+
+      // The near line of one entry waits in the probe register until
+      // another entry is freed.
+      entry        = (position + 7) % FETCH_ENTRIES;
+      near         = line_at[entry] ^ (29'h1 << position);
+      release_line = line_at[(entry + 1) % FETCH_ENTRIES];
+      send_tile(line_tile(near, 5));
+      cycles(30);
+      from = u_l2.fetch_log.size();
+      u_l2.release_address(32'(release_line), reference.cycle);
+      cycles(60);
+      if (!fetch_seen(near, from))
+        reference.fail($sformatf("%s: line %h not probed while fetch entry %0d holds line %h",
+                                 where, near, entry, line_at[entry]));
+      for (int j = 0; j < 8; j++) u_l2.release_address(32'(lines[j]), reference.cycle + j);
+      for (int i = 0; i < 4; i++) u_dt.release_tile(pinned[i]);
+      wait_quiet(3000, where);
+    end
+  endtask
+
   task automatic test_hazards();
     quiet_models();
     power_on();
@@ -1292,6 +1578,9 @@ module zts_tb;
     case_writeback_holds();
     case_unstarted_fetch();
     case_fetch_phases();
+    case_held_entries();
+    case_acknowledgement_updates();
+    case_probe_near_line();
     wait_quiet(4000, "hazards");
   endtask
 

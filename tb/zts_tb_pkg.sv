@@ -8,7 +8,7 @@ package zts_tb_pkg;
   // Sizes
   // --------------------------------------------------------------------------
 
-  localparam int TRACKER_ENTRIES   = 64;
+  localparam int TRACKER_ENTRIES   = 48;
   localparam int REQUEST_CREDITS   = 16;
   localparam int TOKEN_ENTRIES     = 64;
   localparam int WRITEBACK_ENTRIES = 16;
@@ -210,8 +210,11 @@ package zts_tb_pkg;
 
     // Tokens
     record_t     expected[$];
+    longint      accept_cycle_of[int unsigned];
     token_entry_t token_table[TOKEN_ENTRIES];
     int          tokens_outstanding;
+    int          tokens_outstanding_max;
+    bit          token_index_used[TOKEN_ENTRIES];
 
     // Counts since the end of rst_n
     longint      records;
@@ -437,6 +440,7 @@ package zts_tb_pkg;
       entry.mask         = record[35:32];
       entry.sequence_number = int'(record[45:36]);
       entry.accept_cycle = cycle;
+      accept_cycle_of[entry.origin] = cycle;
       expected.push_back(entry);
       records++;
       lookups += popcount4(entry.mask);
@@ -476,10 +480,12 @@ package zts_tb_pkg;
       if (token_table[index].active)
         fail($sformatf("token index %0d given while still outstanding", index));
 
+      token_index_used[index]     = 1;
       token_table[index].active   = 1;
       token_table[index].mask     = head.mask;
       token_table[index].sequence_number = head.sequence_number;
       tokens_outstanding++;
+      if (tokens_outstanding > tokens_outstanding_max) tokens_outstanding_max = tokens_outstanding;
 
       for (int i = 0; i < 4; i++) begin
         logic [31:0] tile;
