@@ -487,7 +487,8 @@ c). Line B is absent and lies in ``u_meta_even``.
 
 The design now drops probes while a flush runs (``probe_hold`` of
 ``u_meta``), so no probe reads the macros from step 1 of the flush on, and the
-case cannot arise. The bench run ``test=flush`` has no directed test of it yet.
+case cannot arise. The bench run ``test=flush`` has a directed test of it
+(Casablanca-ZTS verification, section 3.1).
 
 ``messages_flush`` passes when no probe is made from the flush start to its
 end. A directed test of the fix keeps a line waiting in the probe register

@@ -110,8 +110,11 @@ follow the control unit's reset distribution, since the interface asks for
 ======
 
 The runs are listed below with what they cover. Each named finding of the
-design review and each case of its second review has a directed part. No
-counterexample of the protocol models has been added yet.
+design review and each case of its second review has a directed part. The
+protocol models' counterexample of a probe fetch started during a flush
+(Casablanca-ZTS protocol models, section 5.9) has a directed case in
+``test=flush``. The runs that drain, namely the workload, random, token,
+hazard and flush runs, end with the every-entry phase of section 3.1.
 
 ================================ ============================================== ===============================================
 Run                              Covers                                         Stimulus and checks beyond section 2
@@ -162,11 +165,12 @@ Run                              Covers                                         
                                                                                 specification, section 2.2); a probe of a line
                                                                                 one address bit away from a pending fetch, for
                                                                                 each of the 29 bits, with every fetch entry busy
-``test=flush``                   Flush, second review case 3                    Flush with 40 records in flight, a second
-                                                                                flush written during it; no dirty line left,
+``test=flush``                   Flush, second review case 3, probe             Flush with 40 records in flight, a second
+                                 fetch during a flush                           flush written during it; no dirty line left,
                                                                                 every tag invalid after it; a fetch held
                                                                                 across a flush that writes back a tile of
-                                                                                its line
+                                                                                its line; a flush with a probe waiting for a
+                                                                                fetch entry (section 3.1)
 ``test=csr``                     Register map                                   Reset values, read-only and unmapped words,
                                                                                 sizes and addresses that take an ERROR, a read
                                                                                 behind a write, merged configuration writes
@@ -198,21 +202,73 @@ The prefetch enable is observed at the ports: four pinned ways stall the
 lookups behind a fifth tile of their set, and only a running prefetch
 fetches the lines of the records queued behind it.
 
-3.1 Results
+3.1 Every tracker entry and the flush probe
+-------------------------------------------
+
+The every-entry phase runs on a drained block, with tiles on a surface that
+no other traffic uses. It first puts held fills on entries 0 to 45.
+Thirty-eight tiles of format 0 miss on five lines whose fetches are held,
+and take entries 0 to 37 with a metadata hold. Eight dirty tiles are then
+evicted, with their acknowledgements held, by cleared tiles that take no
+entry, and their refills take entries 38 to 45 with an own write-back hold.
+Four of these tiles were written clear, so their acknowledgements give
+format 0. Once all of them are complete, 56 fills of one sector are sent
+with their completions held. Exactly ``TRACKER_ENTRIES`` (48) distinct
+entries must be outstanding at once on ``l2_req``, and an entry that is not
+seen is named in the error.
+
+The flush-probe case follows the protocol models' counterexample. Nine
+resident dirty tiles have their lines, all in ``u_meta_even``, replaced in
+the metadata cache. Hits on eight of them fill the fetch table with probe
+fetches whose completions are held, and a hit on the ninth (line B) leaves B
+waiting in the probe register, which is confirmed by ``rast_ready`` staying
+low. A flush is then written. The completions are returned one a cycle only
+after every dirty line has been written back and the set scan is over, and
+a fetch sent from then on would return after the clear of the metadata
+words. After the flush, every tile is rewritten in L2 with a new format and
+looked up again.
+
+The new checks and their results on the RTL of commit c1ec103 are given
+in the table below. Each was also run against RTL with the fault named in
+the last column, made in a copy under the build folder.
+
+====================================== ========================== ================================================ ====================================================
+Check                                  Runs                       Result                                           Fault that makes it fail
+====================================== ========================== ================================================ ====================================================
+48 distinct tracker entries            ``test=workload``,         Pass; entries 20 and 38 were seen to take a      Entry 20 not freed after a format-0 fill (mutant
+outstanding at once, every missing     ``test=random`` (seeds     format-0 fill held on its metadata and a fill    28): each of the seven runs fails, naming
+entry named                            1 to 3), ``test=tokens``,  held on its own write-back before the check      entry 20
+                                       ``test=hazards``,
+                                       ``test=flush``
+``STATUS`` bit 3 low and bit 2 high    ``test=flush``             Pass                                             Flush ending without waiting for fetches in
+while probe fetches are held in the                                                                                flight: ``STATUS`` reads 0x8 with eight fetches
+flush                                                                                                              held, and old formats are used after it
+No metadata fetch sent while the       ``test=flush``             Pass                                             Probes no longer dropped during a flush: line B
+flush runs, and no fetch in flight                                                                                 fetched while the flush runs and still in flight
+when it is done                                                                                                    when it is done
+Every tile misses after the flush,     ``test=flush``             Pass                                             Same fault: B installed with its old formats,
+every line fetched again, fills use                                                                                wrong sectors requested for its tile
+the formats written after it
+====================================== ========================== ================================================ ====================================================
+
+3.2 Results
 -----------
 
-On the RTL of commit 8a91cd3 every run passes, the twelve together taking
-8.3 s in the project's own build (``make bench``). Under ``signoff run
---only lock,design,bench,coverage,mutants`` on commit 00a720e, whose RTL
-differs only in the probes held during a flush, the bench passed, coverage
-reached 99.5% of lines and 99.4% of branches, and the mutant check passed
-its bars with seven survivors, of which six are caught by the tests of
-section 3.3.
+On the RTL of commit c1ec103 every run passes, and the workload's figures
+are unchanged. The twelve runs together take 10.3 to 11.9 s in the
+project's own build (``make bench``) on a shared machine, where the bench before
+section 3.1 took 12.1 s, and 12.9 s of simulation under ``signoff``. The new
+cases add about 800 cycles to each run that drains and 5,400 cycles to
+``test=flush``. ``signoff run
+--only bench,coverage`` passes, with coverage of 99.5% of lines and 99.4% of
+branches. ``signoff run --only mutants`` passes its bars with one survivor,
+mutant 90 (section 3.4), and one mutant replaced as equivalent.
 
-3.2 Figures
+3.3 Figures
 -----------
 
-The workload prints the figures below, on the RTL of commit 8a91cd3.
+The workload prints the figures below, on the RTL of commit 8a91cd3 and
+unchanged with the bench of section 3.1.
 
 =========================== ========= ========= ==========================================
 Figure                      Goal      Measured  Window
@@ -231,13 +287,14 @@ earlier RTL with 64 entries, probes lost their fetch entries and the figure
 was 0.42. The margin is small: an entry may live 204.8 cycles for a fill of
 two sectors, and lives about 204.1.
 
-3.3 Mutant survivors
+3.4 Mutant survivors
 --------------------
 
-Seven mutants survived the mutant check on the bench of commit b3efb9e. The
-directed phases of ``test=tokens`` and ``test=hazards`` above were added for
-them, and a build of the mutant bench with the new testbench gives the
-results below, with every run passing with no mutant on.
+Seven mutants survived the mutant check on the bench of commit b3efb9e, and
+mutant 28 survived on later benches. The directed phases of ``test=tokens``
+and ``test=hazards`` and the every-entry phase were added for them. On the
+RTL of commit c1ec103 the mutant check gives the results below, with
+every run passing with no mutant on.
 
 ====== ===================================================== ================= ================================================
 Mutant Change                                                Caught by         First failure
@@ -246,6 +303,9 @@ Mutant Change                                                Caught by         F
        probe compare                                                           holds its fetch
 14     Clock of token-table entry 37 stuck at 1              ``test=tokens``   Slot refilled before its dirty victim's
                                                                                write-back
+28     Free of tracker entry 20 by a format-0 completion     ``test=flush``    47 entries outstanding at once, entry 20
+       stuck at 0                                                              never seen (also in the other four runs that
+                                                                               drain)
 90     Own write-back hold of tracker entry 38 stuck at 1    not caught
 94     Retire notice of bank 2 stuck valid for dirty group 4 ``test=tokens``   Write-back of a slot that was never retired
                                                                                dirty
@@ -256,13 +316,21 @@ Mutant Change                                                Caught by         F
        read in the metadata macros
 ====== ===================================================== ================= ================================================
 
-Mutant 90 changes no cycle at any port in any run. Its tracker entry was
-given an own write-back hold released by the acknowledgement (formats 0 to
-3, the line cached or replaced), a metadata hold, a fill whose write-back
-was acknowledged behind an older one and applied while its sectors were
-outstanding, and a free entry whose old tile was acknowledged. Mutant 110
-costs a cycle of miss latency and no function, so it is caught by the miss
-path's timing alone.
+Mutant 90 sets the own write-back hold of entry 38 again in every cycle
+after the acknowledgement or install that clears it. The flag is used only
+to qualify the match of an acknowledged tile against the entry, so the
+mutant can change a port only if a write-back of a tile is acknowledged
+while a fill of that tile holds the entry and does not wait for that
+write-back. The interface rules this out. A fill whose tile has an
+unacknowledged write-back waits for that one, and while the fill is in the
+tracker its line is pinned, so the tile is not evicted again. No test at
+the ports can catch the mutant. A copy of the RTL with the mutant, read
+either as the flag set again after it is cleared or as the flag never
+cleared, was run with a monitor in the copy that reports any
+acknowledgement meeting entry 38 with a flag other than the correct one.
+None was reported in the twelve runs and seven more seeds, and every run
+passed. Mutant 110 costs a cycle of miss latency and no function, so it is
+caught by the miss path's timing alone.
 
 4 Four-state reset simulation
 =============================
@@ -302,7 +370,15 @@ whose tiles lie on a metadata line that had been replaced in the cache by a
 line sharing its word. The RTL was fixed and these runs pass, but no
 directed case reproduced the stop, so only the random runs cover it.
 
-Mutant 90 (tracker entry 38's own write-back hold stuck at 1) changes no
-cycle at any port in any run, although the traces show entry 38 used with
-an own write-back hold. An acknowledgement that arrives in the cycle of the
-entry's allocation is not tried.
+Mutant 90 (tracker entry 38's own write-back hold stuck at 1) cannot be
+caught at the ports (section 3.4). An acknowledgement that arrives in the
+cycle of the entry's allocation is not tried.
+
+The every-entry phase places its held fills on entries 0 to 45 through the
+specification's choice of the lowest free entry. With another choice the
+check of 48 entries still holds, but the held fills may miss some entries.
+The flush-probe case relies on the specification's rule that ``rast_ready``
+stays low while a probe waits, to show that line B waits, and returns the
+held fetches 4,000 cycles after the flush is written, which covers the scan
+of the 128 sets. With a slower scan the fetches would return during it,
+which is still a valid case but not the model's.

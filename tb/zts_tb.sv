@@ -672,6 +672,129 @@ module zts_tb;
     for (int i = 0; i < 3; i++) u_dt.release_tile(pinned[i]);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Every tracker entry
+  // --------------------------------------------------------------------------
+
+  // Tiles of this case lie on surface 14, which no other traffic uses.
+  function automatic logic [28:0] entry_line(int row, int column);
+    return {4'd14, 13'(row), 12'(column)};
+  endfunction
+
+  function automatic logic [31:0] entry_tile(int bank, int set, int index, int area);
+    logic [31:0] tile;
+    tile = set_tile(bank, set, index, area);
+    tile[31:28] = 4'd14;
+    return tile;
+  endfunction
+
+  // Run at the end of a drained run. Format-0 fills held on their metadata
+  // take entries 0 to 37 and fills held on their own write-backs the next
+  // eight, four of them acknowledged as cleared. Then 56 fills of one sector
+  // with their completions held must show exactly TRACKER_ENTRIES distinct
+  // entries outstanding at once, so that an entry that a held fill never
+  // freed is named.
+  task automatic case_every_entry(string where);
+    logic [31:0] owned[2];
+    logic [31:0] pinned[2];
+    logic [31:0] evictors[2];
+    logic [31:0] filling[56];
+    logic [28:0] lines[5];
+    longint      target;
+    int          area;
+    int          set;
+    int          held;
+    string       missing;
+    quiet_models();
+    area = fresh_region();
+    set  = 17;
+
+    // The lines of the cleared evictors made present
+    for (int w = 0; w < 2; w++) begin
+      owned[w]    = entry_tile(0, set, 1 + w, area);
+      pinned[w]   = entry_tile(0, set, 3 + w, area);
+      evictors[w] = entry_tile(0, set, 5 + w, area ^ 1);
+      for (int k = 0; k < 4; k++) begin
+        reference.set_format(record_tile(owned[w], k), 1 + k % 3);
+        reference.set_format(record_tile(evictors[w], k), 0);
+      end
+      u_rast.send(evictors[w] + 32'h2, 4'b1111);
+    end
+    wait_quiet(1000, {where, " every entry: evictor lines"});
+
+    // One set of every bank filled with four tiles held by the depth test,
+    // the first four written clear, the next four with data, both dirty
+    target = u_dt.taken;
+    for (int w = 0; w < 2; w++) begin
+      for (int k = 0; k < 4; k++) begin
+        u_dt.hold(record_tile(owned[w], k));
+        u_dt.hold(record_tile(pinned[w], k));
+      end
+      reference.clear_percent = (w == 0) ? 100 : 0;
+      u_rast.send(owned[w], 4'b1111);
+      target++;
+      wait_tokens(target, 1000, {where, " every entry: dirty tiles"});
+    end
+    reference.dirty_percent = 0;
+    for (int w = 0; w < 2; w++) u_rast.send(pinned[w], 4'b1111);
+    target += 2;
+    wait_tokens(target, 1000, {where, " every entry: pinned tiles"});
+    for (int w = 0; w < 2; w++)
+      for (int k = 0; k < 4; k++) u_dt.release_tile(record_tile(owned[w], k));
+    `ZTS_WAIT(u_dt.retires.size() == 2, 1000, {where, " every entry: dirty tiles retired"})
+
+    // Format-0 tiles on five lines whose fetches are held
+    for (int c = 0; c < 5; c++) begin
+      lines[c] = entry_line(8 * area, c);
+      u_l2.hold(32'(lines[c]));
+      for (int k = 0; k < 8; k++) reference.set_format(line_tile(lines[c], k), 0);
+    end
+    for (int r = 0; r < 10; r++) u_rast.send(line_tile(lines[r / 2], 2 * (r % 2)), (r == 9) ? 4'b0011 : 4'b1111);
+    `ZTS_WAIT(u_rast.backlog() == 0 && reference.writebacks_outstanding() == 0, 2000, {where, " every entry: held fills"})
+    cycles(40);
+
+    // The cleared evictors take no entry and can only evict the dirty
+    // tiles, whose acknowledgements are held. Their refills, in the ways of
+    // the tiles that are then retired, are held on their own write-backs.
+    for (int w = 0; w < 2; w++)
+      for (int k = 0; k < 4; k++) u_l2.hold_ack(record_tile(owned[w], k));
+    for (int w = 0; w < 2; w++) u_rast.send(evictors[w], 4'b1111);
+    `ZTS_WAIT(u_rast.backlog() == 0, 2000, {where, " every entry: eviction"})
+    cycles(100);
+    held = 0;
+    for (int w = 0; w < 2; w++)
+      for (int k = 0; k < 4; k++) held += u_l2.held_acks(record_tile(owned[w], k));
+    if (held != 8)
+      reference.fail($sformatf("%s: %0d of 8 write-backs held; the every-entry case is not reached", where, held));
+    for (int w = 0; w < 2; w++)
+      for (int k = 0; k < 4; k++) u_dt.release_tile(record_tile(pinned[w], k));
+    cycles(40);
+    for (int w = 0; w < 2; w++) u_rast.send(owned[w], 4'b1111);
+    cycles(100);
+    for (int c = 0; c < 5; c++) u_l2.release_address(32'(lines[c]), reference.cycle + c);
+    for (int i = 0; i < 8; i++) u_l2.release_ack(record_tile(owned[i / 4], i % 4), reference.cycle + 8 + 3 * i);
+    wait_quiet(3000, {where, " every entry: held fills"});
+
+    // Fifty-six fills of one sector, completions held
+    for (int c = 0; c < 7; c++)
+      for (int k = 0; k < 8; k++) begin
+        filling[8 * c + k] = line_tile(entry_line(8 * area + 1, c), k);
+        reference.set_format(filling[8 * c + k], 1);
+        u_l2.hold(filling[8 * c + k]);
+      end
+    for (int r = 0; r < 14; r++) u_rast.send(line_tile(entry_line(8 * area + 1, r / 2), 2 * (r % 2)), 4'b1111);
+    for (int i = 0; i < 3000 && reference.entries_busy < TRACKER_ENTRIES; i++) @(posedge clk);
+    cycles(20);
+    missing = "";
+    for (int e = 0; e < TRACKER_ENTRIES; e++)
+      if (reference.entry_outstanding[e] == 0) missing = {missing, $sformatf(" %0d", e)};
+    if (missing != "")
+      reference.fail($sformatf("%s: %0d tracker entries outstanding at once with fills waiting; entries never outstanding:%s",
+                               where, reference.entries_busy, missing));
+    for (int i = 0; i < 56; i++) u_l2.release_address(filling[i], reference.cycle + i);
+    wait_quiet(3000, {where, " every entry"});
+  endtask
+
   // ==========================================================================
   // Tests
   // ==========================================================================
@@ -777,6 +900,7 @@ module zts_tb;
     $display("FIGURE miss_sectors_per_cycle %0.4f", miss_rate);
     $display("FIGURE tracker_entries %0d", tracker_max);
     wait_quiet(40000, "miss phase");
+    case_every_entry("workload");
     check_counters("workload");
   endtask
 
@@ -800,6 +924,7 @@ module zts_tb;
       random_traffic(random, 500, phase);
     end
     wait_quiet(30000, "random");
+    case_every_entry("random");
     check_counters("random");
   endtask
 
@@ -845,6 +970,7 @@ module zts_tb;
     random_traffic(random, 600, 3);
     wait_quiet(20000, "tokens mixed");
     case_token_table(random);
+    case_every_entry("tokens");
     check_counters("tokens");
   endtask
 
@@ -1582,11 +1708,107 @@ module zts_tb;
     case_acknowledgement_updates();
     case_probe_near_line();
     wait_quiet(4000, "hazards");
+    case_every_entry("hazards");
   endtask
 
   // --------------------------------------------------------------------------
   // Flush
   // --------------------------------------------------------------------------
+
+  // A flush while a probe waits for a fetch entry. Eight hits on lines that
+  // were replaced in the metadata cache fill the fetch table with probes,
+  // whose completions are held, and a ninth hit leaves its line waiting in
+  // the probe register. The flush must drop that probe, wait for the eight
+  // fetches and send no fetch while it runs. After it every tile misses, and
+  // every line is fetched again with the formats that L2 holds by then.
+  task automatic case_flush_probe();
+    logic [31:0] tiles[9];
+    logic [28:0] lines[9];
+    logic [31:0] status;
+    longint      target;
+    longint      start;
+    longint      baseline;
+    int          from;
+    int          low;
+    int          area;
+    string       where;
+    where = "flush with a waiting probe";
+    quiet_models();
+    area = fresh_region();
+
+    // Nine lines in u_meta_even, each in its own metadata word
+    for (int j = 0; j < 9; j++) begin
+      lines[j] = {4'd12, 13'(area), 12'(2 * j)};
+      tiles[j] = line_tile(lines[j], 0);
+      reference.set_format(tiles[j], 1 + j % 3);
+    end
+
+    // Tiles resident and dirty, then their lines replaced by lines of
+    // surface 13 in the same words
+    for (int j = 0; j < 9; j++) send_tile(tiles[j]);
+    wait_quiet(2000, {where, ": tiles"});
+    for (int j = 0; j < 9; j++) send_tile({4'd13, tiles[j][27:0]} ^ 32'h1);
+    wait_quiet(2000, {where, ": lines replaced"});
+
+    // Eight probes hold every fetch entry, and the ninth line waits
+    from   = u_l2.fetch_log.size();
+    target = u_dt.taken + 9;
+    for (int j = 0; j < 8; j++) begin
+      u_l2.hold(32'(lines[j]));
+      send_tile(tiles[j]);
+      cycles(4);
+    end
+    `ZTS_WAIT(reference.fetches_outstanding() == FETCH_ENTRIES, 500, {where, ": full fetch table"})
+    send_tile(tiles[8]);
+    wait_tokens(target, 500, where);
+    low = 0;
+    for (int i = 0; i < 20; i++) begin
+      @(posedge clk);
+      if (!rast_ready) low++;
+    end
+    if (low != 20 || fetch_seen(lines[8], from))
+      reference.fail($sformatf("%s: line %h not waiting in the probe register; the case is not reached", where, lines[8]));
+
+    // Flush, the completions held until every dirty line is written back
+    // and the scan of the 128 sets is over. A fetch sent during the flush
+    // would return after its clear of the metadata words.
+    from  = u_l2.fetch_log.size();
+    start = reference.cycle;
+    u_l2.fetch_latency_min = 300;
+    u_l2.fetch_latency_max = 300;
+    write_register(ADDRESS_CONTROL, 32'h3);
+    `ZTS_WAIT(reference.dirty_slots() == 0 && reference.writebacks_outstanding() == 0 && !l2_wb_valid, 8000,
+              {where, ": write-backs of the flush"})
+    while (reference.cycle < start + 4000) @(posedge clk);
+    read_register(ADDRESS_STATUS, status);
+    if (status[3] || !status[2])
+      reference.fail($sformatf("%s: STATUS %h with %0d metadata fetches in flight", where, status,
+                               reference.fetches_outstanding()));
+    for (int j = 0; j < 8; j++) u_l2.release_address(32'(lines[j]), reference.cycle + j);
+    wait_status(3, 1, 500, where);
+    for (int i = from; i < u_l2.fetch_log.size(); i++)
+      reference.fail($sformatf("%s: metadata line %h fetched while the flush ran", where, u_l2.fetch_log[i]));
+    foreach (u_l2.completions[i])
+      if (u_l2.completions[i].kind == 1)
+        reference.fail($sformatf("%s: fetch of line %h still in flight when the flush was done", where,
+                                 u_l2.completions[i].line));
+    wait_quiet(2000, where);
+    if (reference.dirty_slots() != 0)
+      reference.fail($sformatf("%s: %0d dirty lines left after the flush", where, reference.dirty_slots()));
+    reference.invalidate_all();
+    quiet_models();
+
+    // L2 rewrites every tile with a new format after the flush.
+    for (int j = 0; j < 9; j++) reference.set_format(tiles[j], 1 + (j + 1) % 3);
+    baseline = reference.allocations;
+    from     = u_l2.fetch_log.size();
+    for (int j = 0; j < 9; j++) send_tile(tiles[j]);
+    wait_quiet(2000, {where, ": refills"});
+    if (reference.allocations - baseline != 9)
+      reference.fail($sformatf("%s: %0d of 9 tiles allocated after the flush", where, reference.allocations - baseline));
+    for (int j = 0; j < 9; j++)
+      if (!fetch_seen(lines[j], from)) reference.fail($sformatf("%s: line %h not fetched after the flush", where, lines[j]));
+  endtask
 
   task automatic test_flush();
     random_source random;
@@ -1650,6 +1872,8 @@ module zts_tb;
     lookup_tile(tile, 1000, "review case 3 refill");
     wait_quiet(2000, "review case 3");
     u_l2.forced_format.delete(tile);
+    case_flush_probe();
+    case_every_entry("flush");
     check_counters("flush");
   endtask
 
