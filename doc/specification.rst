@@ -957,7 +957,9 @@ The control unit sits under the north edge beside the AHB pins, and the
 clock, reset and scan pins at the middle of the south edge. Rasterizer and
 depth-test pins are on the west edge, L2 pins on the east edge. Each macro
 has a halo and a channel on its pin side for hold buffers, and no row shorter
-than 14 um is left beside a macro, since such rows get no taps.
+than 14 um is left beside a macro, since such rows get no taps. Each macro is
+placed at a height where its M4 signal pins lie on the M4 tracks, since the
+router found no access to some pins of a macro placed off them.
 
 The power grid has M1 and M2 rails, M5 and M6 straps that also cross the
 macros' M4 supply pins, and M8 and M9 straps fed from block pins on M9.

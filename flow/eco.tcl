@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
-# eco.tcl - timing ECO round on the routed zts database
+# eco.tcl - timing repair round on the routed zts database
 # ----------------------------------------------------------------------------
 
-# Usage: ZTS_DB=final.odb ZTS_ECO_DB=eco.odb openroad -exit flow/eco.tcl
+# Usage: ZTS_DB=routed.odb ZTS_ECO_DB=eco.odb openroad -exit flow/eco.tcl
 # Only new and resized cells move, and only their nets are routed again.
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -17,6 +17,21 @@ source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] route_layers.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# Worst setup and hold slack over both corners, in ps.
+proc zts_slack {kind} {
+    set worst ""
+    foreach corner {slow fast} {
+        set delay [expr {$kind eq "hold" ? "min" : "max"}]
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+    }
+    return $worst
+}
+
+utl::info FLW 991 [format "Routed: setup %.1f ps, hold %.1f ps." [zts_slack setup] [zts_slack hold]]
 
 # ----------------------------------------------------------------------------
 # Freeze placement
@@ -34,16 +49,47 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Repair and legalize
+# Repair
 # ----------------------------------------------------------------------------
 
+set hold_margin 20
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin 20
+repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin
+
+# repair_timing leaves a few hold endpoints where a buffer at the driver
+# would cost setup elsewhere (RSZ-0064). Each gets a buffer of its own
+# ahead of the pin, over a few rounds.
+set hold_cell BUFx2_ASAP7_75t_R
+for {set round 1} {$round <= 4} {incr round} {
+    set pins {}
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+                -group_path_count 5000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin is_port]} continue
+            dict set pins [get_full_name $pin] $pin
+        }
+    }
+    if {![dict size $pins]} break
+    set count 0
+    dict for {name pin} $pins {
+        insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+            -buffer_name eco_hold_${round}_$count -net_name eco_hold_net_${round}_$count
+        incr count
+    }
+    utl::info FLW 992 "Hold round $round: $count buffers ahead of register pins."
+}
+
 source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
 foreach inst $held {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
+check_placement
+
+# ----------------------------------------------------------------------------
+# Route again
+# ----------------------------------------------------------------------------
 
 # Nets of new and resized cells lose their wires, since the router keeps
 # wires that no longer reach a pin.
@@ -62,7 +108,8 @@ dict for {name net} $touched {
 utl::info FLW 990 "[dict size $touched] nets of changed cells to route again."
 
 global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(ZTS_ECO_DRC) -verbose 1
 
 # ----------------------------------------------------------------------------
 # Fill and save
@@ -72,3 +119,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 write_db $::env(ZTS_ECO_DB)
+
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+utl::info FLW 993 [format "After the round: setup %.1f ps, hold %.1f ps." [zts_slack setup] [zts_slack hold]]

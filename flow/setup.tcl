@@ -125,7 +125,6 @@ proc zts_macro_layout {} {
     set height [expr {double([$core dy]) / $dbu}]
     set site [zts_site]
     set site_width [expr {double([$site getWidth]) / $dbu}]
-    set row_height [expr {double([$site getHeight]) / $dbu}]
 
     foreach group {queue west east meta payload} {
         set insts($group) [zts_macros $group]
@@ -150,6 +149,14 @@ proc zts_macro_layout {} {
         error "zts_macro_layout: the centre band is too narrow for the payload macro"
     }
 
+    # The pins run west or east on M4, so each macro sits where the centre
+    # of its first pin lies on an M4 track. Off the tracks, the router found
+    # no access to some pins (DRT-0255).
+    set m4 [[ord::get_db_tech] findLayer M4]
+    set m4_tracks [[$block findTrackGrid $m4] getGridY]
+    set m4_first [expr {double([lindex $m4_tracks 0]) / $dbu}]
+    set m4_pitch [expr {double([lindex $m4_tracks 1] - [lindex $m4_tracks 0]) / $dbu}]
+
     set layout {}
     foreach group {queue west east meta payload} {
         set count [llength $insts($group)]
@@ -157,11 +164,31 @@ proc zts_macro_layout {} {
         set x_snap [expr {$x0 + floor(($x($group) - $x0) / $site_width + 1e-6) * $site_width}]
         set y [expr {$y0 + ($height - $stack) / 2}]
         set orient [zts_orientation $group]
+        set base [expr {$m4_first - [zts_pin_centre [[lindex $insts($group) 0] getMaster]]}]
         foreach inst $insts($group) {
-            set y_snap [expr {$y0 + ceil(($y - $y0) / $row_height - 1e-6) * $row_height}]
+            set y_snap [expr {$base + ceil(($y - $base) / $m4_pitch - 1e-6) * $m4_pitch}]
+            set y_snap [expr {round($y_snap * $dbu) / double($dbu)}]
             dict set layout [$inst getName] [list $x_snap $y_snap $orient]
             set y [expr {$y_snap + $h($group) + $::zts(macro_gap)}]
         }
     }
     return $layout
+}
+
+# Height of the centre of a master's lowest M4 signal pin, in microns.
+proc zts_pin_centre {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set lowest ""
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        foreach mpin [$term getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M4"} continue
+                set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
+                if {$lowest eq "" || $centre < $lowest} { set lowest $centre }
+            }
+        }
+    }
+    if {$lowest eq ""} { error "zts_pin_centre: [$master getName] has no M4 signal pin" }
+    return [expr {$lowest / $dbu}]
 }

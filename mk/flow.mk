@@ -53,6 +53,7 @@ FLOW_PLACE_INPUTS = flow/padding.tcl flow/scan_stitch.tcl flow/connect.tcl flow/
 FLOW_CTS_INPUTS = flow/pre_clock.tcl flow/clock.tcl flow/padding.tcl
 FLOW_GROUTE_INPUTS = flow/route.tcl flow/route_layers.tcl flow/padding.tcl
 FLOW_ROUTE_INPUTS = flow/padding.tcl
+FLOW_ECO_INPUTS = flow/eco.tcl flow/padding.tcl flow/route_layers.tcl flow/parasitics.tcl
 FLOW_FINISH_INPUTS = flow/final.tcl
 
 # Timing summary of a stage's database: $(1) stage, $(2) database, $(3) SDC,
@@ -65,7 +66,7 @@ FLOW_SUMMARY = ^(stage|cells|flops|scan_flops|cell_area|macro|core|utilization|v
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts groute route finish early check-floorplan check-floorplan-fails ci-flow flow-clean
+.PHONY: synth floorplan place cts groute route eco finish early check-floorplan check-floorplan-fails ci-flow flow-clean
 
 synth:
 	$(call flow_stage,synth,$(FLOW_SYNTH_INPUTS),,$(FLOW_BUILD)/synth.v, \
@@ -111,8 +112,22 @@ route: groute
 	    cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb && \
 	    cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/routed.sdc)
 
-finish: route
-	$(call flow_stage,finish,$(FLOW_FINISH_INPUTS),route,$(FLOW_BUILD)/final.gds, \
+# The repair round on the routed database replaces the router's result, so
+# that fill, the final report and the GDS follow from it.
+FLOW_FILL = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_L)
+
+eco: route
+	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),route,$(FLOW_BUILD)/eco.odb, \
+	    ZTS_DB=$(FLOW_BUILD)/routed.odb ZTS_ECO_DB=$(FLOW_BUILD)/eco.odb ZTS_ROOT=$(CURDIR) \
+	    ZTS_ECO_DRC=$(FLOW_BUILD)/eco_drc.rpt \
+	    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 FILL_CELLS="$(FLOW_FILL)" \
+	    $(OPENROAD_BATCH) -log $(FLOW_BUILD)/eco.log flow/eco.tcl > $(FLOW_BUILD)/eco.out 2>&1 && \
+	    cp $(FLOW_BUILD)/eco.odb $(FLOW_RESULTS)/5_route.odb)
+	@grep -E 'FLW-099[0-3]' $(FLOW_BUILD)/eco.log
+
+finish: eco
+	$(call flow_stage,finish,$(FLOW_FINISH_INPUTS),eco,$(FLOW_BUILD)/final.gds, \
+	    cp $(FLOW_BUILD)/eco.odb $(FLOW_RESULTS)/5_route.odb && \
 	    $(ORFS) do-finish do-gds && \
 	    cp $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb && \
 	    cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds && \
@@ -139,7 +154,7 @@ check-floorplan-fails: place
 	@if ZTS_DB=$(FLOW_BUILD)/placed_bad.odb $(OPENROAD_BATCH) scripts/check_floorplan.tcl \
 	        > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1; then \
 	    echo "check-floorplan-fails: the check passed a faulty floorplan"; exit 1; fi
-	@for item in macro_orientation reserved_tracks scan_flops; do \
+	@for item in macro_orientation macro_legal reserved_tracks scan_flops; do \
 	    grep -q "^FAIL  $$item" $(FLOW_BUILD)/check_floorplan_bad.log || \
 	        { echo "check-floorplan-fails: $$item not caught"; exit 1; }; done
 	@echo "check-floorplan-fails: faults caught"
@@ -241,19 +256,6 @@ signoff:
 	signoff run signoff/zts.toml --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) > $(SIGNOFF_OUT)/run.log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_OUT)/run.log; \
 	exit $$status
-
-# ----------------------------------------------------------------------------
-# ECO
-# ----------------------------------------------------------------------------
-
-# A repair round on the final database, kept apart from the flow's own.
-FLOW_FILL = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_L)
-
-.PHONY: eco
-eco: finish
-	ZTS_DB=$(FLOW_BUILD)/final.odb ZTS_ECO_DB=$(FLOW_BUILD)/eco.odb ZTS_ROOT=$(CURDIR) \
-	    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 FILL_CELLS="$(FLOW_FILL)" \
-	    $(OPENROAD_BATCH) -log $(FLOW_BUILD)/eco.log flow/eco.tcl >/dev/null
 
 # ----------------------------------------------------------------------------
 # Pictures

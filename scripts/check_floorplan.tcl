@@ -140,7 +140,27 @@ result placed_utilization [expr {$placed <= $placed_ceiling}] \
 
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
-set row_height [$site getHeight]
+set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set m4_first [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_first}]
+
+# Centres of a macro's M4 signal pins, in database units.
+proc pin_centres {inst} {
+    set bbox [$inst getBBox]
+    set flipped [expr {[$inst getOrient] in {MX R180}}]
+    set centres {}
+    foreach term [[$inst getMaster] getMTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        foreach mpin [$term getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M4"} continue
+                set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+                lappend centres [expr {$flipped ? [$bbox yMax] - $centre : [$bbox yMin] + $centre}]
+            }
+        }
+    }
+    return $centres
+}
 
 set macros {}
 foreach {group master pattern facing count} $groups {
@@ -189,9 +209,12 @@ dict for {inst spec} $macros {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         lappend bad_place "$name outside the core"
     }
-    if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
-        lappend bad_place "$name off the placement grid"
+    if {([$box xMin] - [$core xMin]) % $site_width} { lappend bad_place "$name off the site grid" }
+    set off_track 0
+    foreach centre [pin_centres $inst] {
+        if {($centre - $m4_first) % $m4_pitch} { incr off_track }
     }
+    if {$off_track} { lappend bad_place "$name has $off_track pins off the M4 tracks" }
     set side [pin_side $inst]
     if {$side ne $facing} { lappend bad_face "$name pins face $side, not $facing ([$inst getOrient])" }
     # The halo box holds widths, left, bottom, right and top.

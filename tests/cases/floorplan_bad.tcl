@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # Usage: ZTS_DB=placed.odb ZTS_BAD=bad.odb openroad -exit tests/cases/floorplan_bad.tcl
-# The floorplan check must fail on macro_orientation, reserved_tracks and
-# scan_flops for the database this writes.
+# The floorplan check must fail on macro_orientation, macro_legal,
+# reserved_tracks and scan_flops for the database this writes.
 
 read_db $::env(ZTS_DB)
 set block [ord::get_db_block]
@@ -16,6 +16,17 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
         $inst setOrient R0
         $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus LOCKED
+        break
+    }
+}
+
+# Metadata macro moved 12 nm up, off the M4 tracks
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [expr {$y + round(0.012 * [$block getDbUnitsPerMicron])}]
         $inst setPlacementStatus LOCKED
         break
     }
