@@ -141,7 +141,7 @@ for {set round 1} {$round <= 5} {incr round} {
         set early [expr {$arrival < $ceiling - $window_ps}]
         if {[dict exists $port_earliest $name] && [dict get $port_earliest $name] < $ceiling - $port_window_ps} { set early 1 }
         if {!$early} continue
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [dict get $nets $name] \
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [dict get $nets $name] \
             -buffer_name clock_balance_${round}_$delayed -net_name clock_balance_net_${round}_$delayed
         incr delayed
     }

@@ -27,6 +27,9 @@ flow-05  e324d0d+  place        +41.2    0          -7.0    0.19     \-    76930
 flow-05  e324d0d+  cts          +18.3    0          -39.1   \-       \-    91742  59.8 %
 flow-05  e324d0d+  groute       \-       \-         \-      0        \-    96778  61.0 %
 flow-06  00a720e   place        +48.5    0          -8.5    0.19     \-    71836  55.3 %
+flow-07  cb71f68   place        +37.0    0          -8.3    0.19     \-    72551  55.2 %
+flow-07  cb71f68   cts          -27.6    -841       -28.7   \-       \-    86212  59.6 %
+flow-07  cb71f68   groute       +45.7    0          -21.4   0        \-    91268  60.9 %
 ======== ========= ============ ======== ========== ======= ======== ===== ====== =======
 
 Runs flow-01 to flow-03 used RTL from the working tree on top of commit
@@ -44,3 +47,12 @@ is that of 9edb259 (48 tracker entries), on 8 threads: synthesis 230 s
 (73,638 cells, 12,364 flops), floorplan 77 s, placement 483 s. Its hold
 figure is at the fast corner with ideal clocks, and its SLVT share is 10.8%
 of placed cells.
+
+Run flow-07 took the RTL of commit c1ec103 through global routing with the
+flow of cb71f68, on 8 threads (synthesis 226 s, floorplan 98 s, placement
+618 s, clock tree 681 s, global route 2,202 s). Hold at the slow corner was
+-33.2 ps after the tree and -30.9 ps at global route, on scan-in pins. Detailed
+routing stopped after 7 minutes with DRT-0255: the router found no path to
+four pins of ``u_bank3.u_way01``. Eleven of the thirteen macros had their
+M4 pins off the M4 tracks (DRT-0419), and the floorplan now places every
+macro with its pins on them (flow-08.rst).
