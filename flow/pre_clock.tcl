@@ -34,9 +34,11 @@ utl::info FLW 970 "Took $removed memory clock pins off the clock nets."
 # ----------------------------------------------------------------------------
 
 # Sign-off holds clock pins to 60 ps of slew at the typical corner. Leaves of
-# 16 registers on BUFx4 reached 125 ps at SS on placement parasitics, so
-# clusters are smaller and the tree uses the two stronger buffers only. The
-# tree step reads these after this hook.
-set ::env(CTS_CLUSTER_SIZE) 10
-set ::env(CTS_BUF_LIST)     "BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
+# 16 registers on BUFx4 reached 125 ps at SS on placement parasitics, some
+# of them spread over long wires, so clusters are smaller and narrower and
+# the tree uses the two stronger buffers only. The tree step reads these
+# after this hook.
+set ::env(CTS_CLUSTER_SIZE)     10
+set ::env(CTS_CLUSTER_DIAMETER) 30
+set ::env(CTS_BUF_LIST)         "BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
 
