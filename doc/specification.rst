@@ -920,6 +920,18 @@ rest on them are estimates. The depth-test ports leave about 400 ps inside
 the block, so each ``dt_`` input goes straight into a flop and each output
 comes straight from one.
 
+The tree of each clock is built after placement from BUFx8 and BUFx12
+buffers, with leaf clusters of at most 10 registers within 30 um, so that
+clock pins see at most 60 ps of slew at the typical corner. Trunks, from the
+root to the last buffer or gate ahead of the registers, route on M6 and M7,
+and leaf nets on any signal layer. The memories' clock pins are taken off the
+clock before the tree is built and joined to the nearest register leaf after
+it, so that no macro tree runs ahead of the registers. A balance step then
+delays early leaf nets by a buffer, until every ``clk`` register lies within
+55 ps of the latest and the port registers within 20 ps of it. The
+constraints are then read again with the tree built, and setup and hold are
+repaired with a hold margin of 20 ps.
+
 Clock gates are ``zts_clock_gate`` instances (an ICG cell with a test
 enable) on registers that hold for many cycles: the tracker entries, the
 token table, the release window, the dirty flops in groups of 32, the
