@@ -45,6 +45,7 @@ proc zts_leaf_nets {root} {
 }
 
 set joined 0
+set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
@@ -63,18 +64,44 @@ foreach inst [$block getInsts] {
             set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
             if {$best eq "" || $distance < $best_distance} {
                 set best $net
+                set best_driver $driver
                 set best_distance $distance
             }
         }
         if {$best eq ""} { utl::error FLW 972 "No leaf of [$root getName] for [$inst getName]/$pin." }
-        $iterm connect $best
+
+        # A memory clock pin loads about as much as 50 register pins, so it
+        # gets a buffer of its own beside it, fed from the net that feeds the
+        # chosen leaf, which keeps it at the registers' depth.
+        set leaf_driver [$best_driver getMaster]
+        set parent [[$best_driver findITerm A] getNet]
+        if {[string match BUF* [$leaf_driver getName]] && $parent ne "NULL"} {
+            $iterm connect $parent
+            lappend macro_pins [list [$inst getName]/$pin $pin_box]
+        } else {
+            $iterm connect $best
+        }
         odb::dbProperty_destroy $property
         incr joined
-        utl::info FLW 973 [format "%s/%s on %s, driver %.1f um away." [$inst getName] $pin [$best getName] \
+        utl::info FLW 973 [format "%s/%s beside %s, driver %.1f um away." [$inst getName] $pin [$best getName] \
             [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     }
 }
 utl::info FLW 974 "Joined $joined memory clock pins to the register tree."
+
+# The buffers go in once the joins are made, since the estimate of the
+# parasitics must see the new connections first (EST-0104).
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+foreach entry $macro_pins {
+    lassign $entry name pin_box
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $name] \
+        -location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]] \
+        -buffer_name clock_macro_$count -net_name clock_macro_net_$count
+    incr count
+}
+utl::info FLW 978 "$count memory clock pins on buffers of their own."
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
@@ -147,6 +174,74 @@ for {set round 1} {$round <= 5} {incr round} {
     }
     utl::info FLW 975 [format "Balance round %d: registers up to %.1f ps, %d leaf nets delayed." $round $ceiling $delayed]
     if {!$delayed} break
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Leaf slew
+# ----------------------------------------------------------------------------
+
+# Sign-off allows 60 ps at clock pins at the typical corner. Leaf drivers
+# with a pin over 50 ps at the slow corner take the next size up.
+set slew_ps 50.0
+set next_size {
+    BUFx8_ASAP7_75t_L   BUFx12_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L  BUFx16f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set slow_leaves {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $slew_ps} continue
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set cell [get_cells -of_objects $driver]
+        dict set slow_leaves [get_full_name $cell] [get_property [get_property $cell liberty_cell] name]
+    }
+    set resized 0
+    dict for {name master} $slow_leaves {
+        if {![dict exists $next_size $master]} continue
+        replace_cell [get_cells $name] [dict get $next_size $master]
+        incr resized
+    }
+    utl::info FLW 977 "Leaf slew round $round: [dict size $slow_leaves] drivers over $slew_ps ps, $resized resized."
+    if {!$resized} break
+    estimate_parasitics -placement
+}
+
+# Leaves whose registers lie far apart stay slow however strong the driver,
+# mostly small gated and hclk trees built as one cluster. The registers
+# more than 12 um from the driver move to a buffer at their centre.
+set reach [expr {12.0 * [$block getDbUnitsPerMicron]}]
+for {set round 1} {$round <= 3} {incr round} {
+    set slow_nets {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $slew_ps} continue
+        set net [get_nets -of_objects $pin]
+        dict set slow_nets [get_full_name $net] $net
+    }
+    set split 0
+    dict for {name net} $slow_nets {
+        set driver [sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction == output"]]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set far {}
+        set sum_x 0
+        set sum_y 0
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+            lappend far $pin
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        if {![llength $far]} continue
+        set dbu [$block getDbUnitsPerMicron]
+        set centre [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]]
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $far -location $centre \
+            -buffer_name clock_split_${round}_$split -net_name clock_split_net_${round}_$split
+        incr split
+    }
+    utl::info FLW 979 "Leaf split round $round: [dict size $slow_nets] leaf nets over $slew_ps ps, $split split."
+    if {!$split} break
     estimate_parasitics -placement
 }
 
