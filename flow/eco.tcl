@@ -52,8 +52,14 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 
-set hold_margin 20
 global_route -start_incremental
+
+# Clock leaves that the tree left over 58 ps at SS are split once more on
+# the extracted wires, ahead of the hold repair that their new arrivals need.
+source [file join [file dirname [info script]] clock_leaves.tcl]
+zts_split_slow_leaves 58.0 12.0 1 eco_clock_split {}
+
+set hold_margin 20
 repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin
 
 # repair_timing leaves a few hold endpoints where a buffer at the driver
