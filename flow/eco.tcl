@@ -10,11 +10,22 @@ source [file join [file dirname [info script]] setup.tcl]
 zts_read_corners
 read_db $::env(ZTS_DB)
 set block [ord::get_db_block]
+# Setup and slew are repaired with scan_en held at 0 as in function, since
+# the clock gates' enable checks apply only then. Hold follows with scan_en
+# free, so that the shift paths are repaired as well.
 set ::clock_tree_built 1
-set ::zts_scan_free 1
+set ::zts_scan_free 0
 source $::env(ZTS_ROOT)/constraints/zts_func.sdc
 source [file join [file dirname [info script]] parasitics.tcl]
-source [file join [file dirname [info script]] route_layers.tcl]
+# The layers and derates of the global route, which the incremental route
+# must repeat (GRT-0116 with the stock derates on M6 and M7).
+source [file join [file dirname [info script]] route.tcl]
+# The extractor takes via resistance from the technology, which gives none,
+# and without it setup read 130 ps better than the sign-off extraction. The
+# values are those of the platform's estimates.
+foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $via] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
@@ -37,14 +48,17 @@ utl::info FLW 991 [format "Routed: setup %.1f ps, hold %.1f ps." [zts_slack setu
 # Freeze placement
 # ----------------------------------------------------------------------------
 
+# Tree buffers are FIRM, so every movable cell is locked and given its own
+# status back after legalization.
 remove_fillers
 set before {}
 set held {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED FIRM}} {
         $inst setPlacementStatus LOCKED
-        lappend held $inst
+        lappend held [list $inst $status]
     }
 }
 
@@ -54,13 +68,20 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Clock leaves that the tree left over 58 ps at SS are split once more on
-# the extracted wires, ahead of the hold repair that their new arrivals need.
+# Clock leaves over 45 ps at SS on these wires are split once more, ahead of
+# the hold repair that their new arrivals need. Sign-off's extraction read
+# 64.5 ps at the typical corner on leaves that this session put under 58 ps
+# at SS.
 source [file join [file dirname [info script]] clock_leaves.tcl]
-zts_split_slow_leaves 58.0 12.0 1 eco_clock_split {}
+zts_split_slow_leaves 45.0 12.0 1 eco_clock_split {}
 
+repair_design
+repair_timing -setup -setup_margin 0
+utl::info FLW 994 [format "After setup repair: setup %.1f ps." [zts_slack setup]]
+
+unset_case_analysis [get_ports scan_en]
 set hold_margin 20
-repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin
 
 # repair_timing leaves a few hold endpoints where a buffer at the driver
 # would cost setup elsewhere (RSZ-0064). Each gets a buffer of its own
@@ -88,8 +109,9 @@ for {set round 1} {$round <= 4} {incr round} {
 
 source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
-foreach inst $held {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+foreach entry $held {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
 }
 check_placement
 
@@ -100,9 +122,11 @@ check_placement
 # Nets of new and resized cells lose their wires, since the router keeps
 # wires that no longer reach a pin.
 set touched {}
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -111,9 +135,11 @@ foreach inst [$block getInsts] {
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-utl::info FLW 990 "[dict size $touched] nets of changed cells to route again."
+utl::info FLW 990 "$changed new, resized or moved cells, [dict size $touched] nets to route again."
 
-global_route -end_incremental
+# A few repaired nets may cross full edges of the routed design, which the
+# detailed router then settles.
+global_route -end_incremental -allow_congestion
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(ZTS_ECO_DRC) -verbose 1
 
@@ -127,4 +153,5 @@ check_placement
 write_db $::env(ZTS_ECO_DB)
 
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set_case_analysis 0 [get_ports scan_en]
 utl::info FLW 993 [format "After the round: setup %.1f ps, hold %.1f ps." [zts_slack setup] [zts_slack hold]]

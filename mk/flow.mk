@@ -53,7 +53,7 @@ FLOW_PLACE_INPUTS = flow/padding.tcl flow/scan_stitch.tcl flow/connect.tcl flow/
 FLOW_CTS_INPUTS = flow/pre_clock.tcl flow/clock.tcl flow/padding.tcl
 FLOW_GROUTE_INPUTS = flow/route.tcl flow/route_layers.tcl flow/padding.tcl
 FLOW_ROUTE_INPUTS = flow/padding.tcl
-FLOW_ECO_INPUTS = flow/eco.tcl flow/clock_leaves.tcl flow/padding.tcl flow/route_layers.tcl flow/parasitics.tcl
+FLOW_ECO_INPUTS = flow/eco.tcl flow/clock_leaves.tcl flow/padding.tcl flow/route.tcl flow/route_layers.tcl flow/parasitics.tcl
 FLOW_FINISH_INPUTS = flow/final.tcl
 
 # Timing summary of a stage's database: $(1) stage, $(2) database, $(3) SDC,

@@ -49,6 +49,10 @@ read_db $::env(ZTS_DB)
 set ::clock_tree_built 1
 read_sdc $sdc
 source $platform/setRC.tcl
+# Via resistance as the platform estimates it, since the technology gives none
+foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $via] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
@@ -120,7 +124,7 @@ foreach name [dict keys $port_registers] {
 if {[llength $port_values] < 2} {
     result port_registers 0 "found [llength $port_values] port registers with a clock arrival"
 } else {
-    set mean [expr {[tcl::mathfunc::+ 0.0 {*}$port_values] / [llength $port_values]}]
+    set mean [expr {[tcl::mathop::+ 0.0 {*}$port_values] / [llength $port_values]}]
     set worst 0.0
     foreach value $port_values { set worst [expr {max($worst, abs($value - $mean))}] }
     result port_registers [expr {$worst <= $port_spread_ps}] \
