@@ -20,14 +20,15 @@ source [file join [file dirname [info script]] parasitics.tcl]
 # The layers and derates of the global route, which the incremental route
 # must repeat (GRT-0116 with the stock derates on M6 and M7).
 source [file join [file dirname [info script]] route.tcl]
-# The extractor takes via resistance from the technology, which gives none,
-# and without it setup read 130 ps better than the sign-off extraction. The
-# values are those of the platform's estimates.
-foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $via] setResistance $ohms
+# The repair reads the sign-off extraction of the routed database, one file
+# a corner. The flow's own extraction read setup 130 ps better on the
+# clock-gate enables.
+foreach {corner name} {slow SS fast FF} {
+    set spef $::env(ZTS_SPEF_DIR)/$name.spef
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # Worst setup and hold slack over both corners, in ps.
 proc zts_slack {kind} {
@@ -68,12 +69,11 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Clock leaves over 45 ps at SS on these wires are split once more, ahead of
-# the hold repair that their new arrivals need. Sign-off's extraction read
-# 64.5 ps at the typical corner on leaves that this session put under 58 ps
-# at SS.
+# Clock leaves over 55 ps at SS are split once more, ahead of the hold
+# repair that their new arrivals need. Sign-off allows 60 ps at the typical
+# corner.
 source [file join [file dirname [info script]] clock_leaves.tcl]
-zts_split_slow_leaves 45.0 12.0 1 eco_clock_split {}
+zts_split_slow_leaves 55.0 12.0 1 eco_clock_split {}
 
 repair_design
 repair_timing -setup -setup_margin 0
@@ -151,7 +151,3 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 write_db $::env(ZTS_ECO_DB)
-
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-set_case_analysis 0 [get_ports scan_en]
-utl::info FLW 993 [format "After the round: setup %.1f ps, hold %.1f ps." [zts_slack setup] [zts_slack hold]]

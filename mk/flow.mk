@@ -116,8 +116,15 @@ route: groute
 # that fill, the final report and the GDS follow from it.
 FLOW_FILL = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_L)
 
+# The repair reads the sign-off extraction of the routed database.
+FLOW_ROUTED_SIGNOFF := $(FLOW_BUILD)/routed-signoff
+
 eco: route
 	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),route,$(FLOW_BUILD)/eco.odb, \
+	    sed -e 's|build/flow/final.odb|build/flow/routed.odb|' signoff/zts.toml > $(FLOW_BUILD)/routed.toml && \
+	    signoff run $(FLOW_BUILD)/routed.toml --only parasitics --out $(FLOW_ROUTED_SIGNOFF) -j $(FLOW_THREADS) \
+	        > $(FLOW_BUILD)/routed-signoff.log 2>&1 && \
+	    ZTS_SPEF_DIR=$(FLOW_ROUTED_SIGNOFF)/parasitics \
 	    ZTS_DB=$(FLOW_BUILD)/routed.odb ZTS_ECO_DB=$(FLOW_BUILD)/eco.odb ZTS_ROOT=$(CURDIR) \
 	    ZTS_ECO_DRC=$(FLOW_BUILD)/eco_drc.rpt \
 	    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 FILL_CELLS="$(FLOW_FILL)" \
