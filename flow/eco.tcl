@@ -76,7 +76,7 @@ source [file join [file dirname [info script]] clock_leaves.tcl]
 zts_split_slow_leaves 55.0 12.0 1 eco_clock_split {}
 
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 10
 utl::info FLW 994 [format "After setup repair: setup %.1f ps." [zts_slack setup]]
 
 unset_case_analysis [get_ports scan_en]
@@ -107,6 +107,13 @@ for {set round 1} {$round <= 4} {incr round} {
     utl::info FLW 992 "Hold round $round: $count buffers ahead of register pins."
 }
 
+# Resized cells grow where they stand, so they are freed for legalization.
+foreach entry $held {
+    lassign $entry inst status
+    if {[lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
 foreach entry $held {
@@ -140,8 +147,8 @@ utl::info FLW 990 "$changed new, resized or moved cells, [dict size $touched] ne
 # A few repaired nets may cross full edges of the routed design, which the
 # detailed router then settles.
 global_route -end_incremental -allow_congestion
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(ZTS_ECO_DRC) -verbose 1
+detailed_route -output_drc $::env(ZTS_ECO_DRC) -verbose 1
+write_db [file rootname $::env(ZTS_ECO_DB)]_unfilled.odb
 
 # ----------------------------------------------------------------------------
 # Fill and save

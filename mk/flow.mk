@@ -114,7 +114,7 @@ route: groute
 
 # The repair round on the routed database replaces the router's result, so
 # that fill, the final report and the GDS follow from it.
-FLOW_FILL = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_L)
+FLOW_FILL = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 # The repair reads the sign-off extraction of the routed database.
 FLOW_ROUTED_SIGNOFF := $(FLOW_BUILD)/routed-signoff
