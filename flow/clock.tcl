@@ -209,41 +209,9 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Leaves whose registers lie far apart stay slow however strong the driver,
-# mostly small gated and hclk trees built as one cluster. The registers
-# more than 12 um from the driver move to a buffer at their centre.
-set reach [expr {12.0 * [$block getDbUnitsPerMicron]}]
-for {set round 1} {$round <= 3} {incr round} {
-    set slow_nets {}
-    foreach pin [all_registers -clock_pins] {
-        if {[get_property $pin slew_max] <= $slew_ps} continue
-        set net [get_nets -of_objects $pin]
-        dict set slow_nets [get_full_name $net] $net
-    }
-    set split 0
-    dict for {name net} $slow_nets {
-        set driver [sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction == output"]]
-        lassign [$driver getAvgXY] found driver_x driver_y
-        set far {}
-        set sum_x 0
-        set sum_y 0
-        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-            if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
-            lappend far $pin
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        if {![llength $far]} continue
-        set dbu [$block getDbUnitsPerMicron]
-        set centre [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]]
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $far -location $centre \
-            -buffer_name clock_split_${round}_$split -net_name clock_split_net_${round}_$split
-        incr split
-    }
-    utl::info FLW 979 "Leaf split round $round: [dict size $slow_nets] leaf nets over $slew_ps ps, $split split."
-    if {!$split} break
-    estimate_parasitics -placement
-}
+# mostly small gated and hclk trees built as one cluster.
+source [file join [file dirname [info script]] clock_leaves.tcl]
+zts_split_slow_leaves $slew_ps 12.0 3 clock_split {estimate_parasitics -placement}
 
 foreach corner {slow fast} {
     report_clock_skew -setup -corner $corner

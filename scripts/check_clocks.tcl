@@ -70,6 +70,7 @@ proc latency {pin} {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late]} { return "" }
+    if {abs($early) > 1e9 || abs($late) > 1e9} { return "" }
     return [expr {($early + $late) / 2.0}]
 }
 

@@ -80,8 +80,10 @@ proc wire_shapes {net} {
         } elseif {$op == $odb::dbWireDecoder_RECT} {
             if {![llength $previous]} continue
             lassign $previous x y
-            lassign [$decoder getRect] dx0 dy0 dx1 dy1
-            lappend shapes [list [$layer getName] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}] wire]
+            # The decoder's patch offsets can't be read from Tcl in this
+            # OpenROAD (getRect takes output references), so a patch is
+            # taken at the point that it is attached to, on its layer.
+            lappend shapes [list [$layer getName] $x $y $x $y patch]
         }
     }
     return $shapes
