@@ -11,11 +11,11 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# A trunk net from the clk port, with an M3 wire through the middle of its span
+# A trunk net from the clk port, with an M3 wire 20 um from its first load
 set trunk [[$block findBTerm clk] getNet]
-set span [[$trunk getWire] getBBox]
-set x [expr {([$span xMin] + [$span xMax]) / 2}]
-set y [expr {([$span yMin] + [$span yMax]) / 2}]
+set load [[lindex [$trunk getITerms] 0] getBBox]
+set x [expr {([$load xMin] + [$load xMax]) / 2 + 20 * $dbu}]
+set y [expr {([$load yMin] + [$load yMax]) / 2}]
 set encoder [odb::dbWireEncoder]
 $encoder append [$trunk getWire]
 $encoder newPath [$tech findLayer M3] ROUTED
