@@ -980,3 +980,14 @@ from the installed kit: one M7 track in five carries no shape of the block
 (routing blockages from the floorplan on, power vias placed off them),
 every cell with six or more signal pins gets one site of padding on each
 side, and clock trunks route on M6 and M7 only.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit c1ec103, whose files under ``rtl/`` are those
+of every later commit up to the first full pass (run flow-08). That pass
+called for no change to the RTL: its timing misses were closed in the
+layout, and its crossing and structure findings were reserved port fields
+and the register handshake, listed in the sign-off configuration. A later
+change to the RTL needs a reason from a report, a review finding or a
+failing test, and is recorded here with it.

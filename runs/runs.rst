@@ -30,6 +30,11 @@ flow-06  00a720e   place        +48.5    0          -8.5    0.19     \-    71836
 flow-07  cb71f68   place        +37.0    0          -8.3    0.19     \-    72551  55.2 %
 flow-07  cb71f68   cts          -27.6    -841       -28.7   \-       \-    86212  59.6 %
 flow-07  cb71f68   groute       +45.7    0          -21.4   0        \-    91268  60.9 %
+flow-08  38e7576   place        +38.0    0          -5.1    0.19     \-    72524  55.2 %
+flow-08  38e7576   cts          +3.0     0          -24.4   \-       \-    89788  60.6 %
+flow-08  38e7576   groute       +49.4    0          -29.9   0        \-    90666  60.9 %
+flow-08  38e7576   route        -53.3    -851       +8.1    0        0     \-     \-
+flow-08  38e7576   final        -3.0     -3         +6.0    0        0     91375  61.1 %
 ======== ========= ============ ======== ========== ======= ======== ===== ====== =======
 
 Runs flow-01 to flow-03 used RTL from the working tree on top of commit
@@ -56,3 +61,9 @@ routing stopped after 7 minutes with DRT-0255: the router found no path to
 four pins of ``u_bank3.u_way01``. Eleven of the thirteen macros had their
 M4 pins off the M4 tracks (DRT-0419), and the floorplan now places every
 macro with its pins on them (flow-08.rst).
+
+Run flow-08 is the first full pass: the RTL of c1ec103 to GDS and the whole
+sign-off run (flow-08.rst). Its route and final rows give sign-off's own
+timing of the routed database before the ECO round and of the final one,
+and its DRC column the detailed router's count, which sign-off's routing
+check confirmed on the final layout.

@@ -11,38 +11,49 @@ SRAM macros, clocked at 875 MHz (`clk`) with a 400 MHz AHB-Lite port
 
 ![Placed floorplan](doc/images/zts_placed.png)
 
-The picture is the placed design of run flow-06 (made by `make
+The picture is the placed design of run flow-08 (made by `make
 placed-image`): macros in light grey, gates in dark grey, and flops coloured
 by unit (release yellow, tracker red, hazard orange, banks 0 and 1 blue,
-banks 2 and 3 light blue, metadata purple, ingress green, control pink).
+banks 2 and 3 light blue, metadata purple, ingress green, control pink). The
+routed layout of the same run is `doc/images/zts_routed.png` (`make
+images`).
 
 ## Targets and results
 
 The table gives each target against the latest measured figure and the run
-that measured it. Figures at placement use ideal clocks and the macros'
-typical-only timing views, so they are estimates.
+that measured it. Timing through the macros rests on their typical-only
+views and is an estimate.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Hit lookups per cycle | 4.0 | 4.000 | bench `test=workload`, c1ec103 |
-| Hit latency | at most 8 cycles | 8 | bench `test=workload`, c1ec103 |
-| Miss sectors per cycle per 64 entries | at least 0.625 | 0.627 (0.4703 at 48 entries) | bench `test=workload`, c1ec103 |
+| Hit lookups per cycle | 4.0 | 4.000 | bench `test=workload`, RTL of c1ec103 |
+| Hit latency | at most 8 cycles | 8 | bench `test=workload`, RTL of c1ec103 |
+| Miss sectors per cycle per 64 entries | at least 0.625 | 0.627 (0.4703 at 48 entries) | bench `test=workload`, RTL of c1ec103 |
 | Tracker entries | 48 to 96 | 48 | RTL parameter |
-| Bench, coverage, mutants | pass | pass; lines 99.5%, branches 99.4% | `signoff --only lock,design,bench,coverage,mutants`, 00a720e |
-| Setup at SS, 875 MHz, 5% OCV | WNS at least 0 | +48.5 ps at placement | flow-06, 00a720e |
-| Synthesized cells | about 45,000 to 49,000 (plan) | 73,638, with 12,364 flops | flow-06 |
-| Placed instances | about 50,000 (plan) | 71,836 | flow-06 |
-| Starting utilization | 52% | 52.0% (55.3% placed) | flow-06 |
-| SLVT share | at most 25% of cells | 10.8% placed | flow-06 |
-| Skew in the core domain | at most 80 ps | 46 ps at FF on placement parasitics, earlier RTL | flow-05 (clock tree) |
-| Global route overflow | 0 | 0, earlier RTL | flow-05 |
-| Detailed route, DRC, LVS, IR drop, power | clean, 2% | not reached | \- |
-| Manufacturability rules | zero violations | not yet run on a routed database | \- |
+| Coverage | 90% of lines and branches | lines 99.5%, branches 99.4% | `signoff run`, flow-08 |
+| Setup, 875 MHz, 5% OCV, func | WNS at least 0 at every corner | -3.0 ps at SS (one endpoint), +121 ps at TT, +184 ps at FF | `signoff run`, flow-08 |
+| Hold, func and shift | at least 0 at every corner | +36 ps at SS, +20 ps at TT, +6 ps at FF, both modes | `signoff run`, flow-08 |
+| Skew in the core domain | at most 80 ps at each corner | 110.2 ps at SS, 66.4 ps at FF | `make check-clocks`, flow-08 |
+| Port registers | within 25 ps of their mean | 28.6 ps at SS, 17.7 ps at FF | `make check-clocks`, flow-08 |
+| Synthesized cells | about 50,000 (plan) | 74,739, with 12,364 flops | flow-07 |
+| Placed instances | about 50,000 (plan) | 91,375 | flow-08 |
+| Utilization | 52% at the start | 52.0% at the start, 61.1% final | flow-08 |
+| SLVT share | at most 25% of cells | 9.3% | `make check-size`, flow-08 |
+| Router violations, DRC, LVS | none | 0 router violations; DRC 125 markers of 2 rules; LVS pass | `signoff run`, flow-08 |
+| Manufacturability rules | no violation | padding 0, reserved tracks 0, clock trunks 4,548 shapes below M6 | `make check-rules`, flow-08 |
+| Static IR drop | at most 2% per rail | 2.33% VDD, 2.35% VSS | `signoff run`, flow-08 |
+| Power at 875 MHz, workload | reported | 79.96 mW | `signoff run`, flow-08 |
 
-The design is not signed off. The routed database, the full `signoff run`
-and the project's own routed-layout checks are still to be done, and the
-open items stand in `signoff/pending`. The runs that made the figures are in
-`runs/`.
+The design is not signed off. The first full pass (run flow-08) ended
+SIGNOFF FAIL with 23 checks passed: setup missed by 3 ps on one endpoint,
+25 scan-enable pins and 3 clock pins over their slew limits, IR drop over
+2%, two DRC rules on the upper metals, and, in the project's own checks, the
+clock trunks, core skew and port-register spread. Each miss stands with its
+figure in `signoff/pending`.
+
+The RTL is frozen at commit c1ec103 (the Casablanca-ZTS specification,
+section 12). The runs that made the figures are in `runs/`, with the full
+pass in `runs/flow-08.rst`.
 
 ## Building and testing
 
@@ -65,7 +76,7 @@ Other targets:
 | `make bench` | The testbench's twelve runs on the RTL, outside signoff |
 | `make model` | The Murphi protocol models (outside CI) |
 | `make synth floorplan place` | Flow stages, each saving a database in `build/flow` |
-| `make cts groute route finish` | Clock tree, routing and GDS |
+| `make cts groute route eco finish` | Clock tree, routing, the ECO round on the sign-off extraction, fill and GDS |
 | `make flow-checks` | The project's own checks on the final layout: scan shift, rules, skew, size |
 | `make signoff` | The whole flow from a clean checkout, `signoff run` in full and the project's own checks |
 
