@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                  # ceiling: twice the planned 50,000 placed instances
+cells = 75000                   # planned size, corrected from the first synthesis at 48 entries
 
 [limits]
 ir_drop_pct = 2.0               # static drop per rail
@@ -109,3 +109,8 @@ max    = 8                      # 7 cycles from the queue head, plus the ingress
 figure = "miss_sectors_per_cycle_per_64_entries"
 value  = "bench_miss_sectors_per_cycle * 64 / bench_tracker_entries"
 min    = 0.625                  # one sector every 1.6 cycles with 64 entries
+
+[[goal]]
+figure = "die_area_um2"
+min    = 30400
+max    = 30430                  # outline at RTL freeze: 52% starting utilization, 3:2
