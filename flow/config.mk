@@ -70,7 +70,10 @@ export SKIP_REPORT_METRICS = 1
 export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN  = 20
+# The margin before routing is kept small: the ECO round repairs hold again
+# on sign-off's extraction with 20 ps. At 20 here, the tree stage added
+# 14,500 hold buffers, 94% of them on scan shift hops (flow-08).
+export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export LAYER_PARASITICS_FILE = $(ZTS_ROOT)/flow/parasitics.tcl
 
@@ -84,6 +87,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export FASTROUTE_TCL        = $(ZTS_ROOT)/flow/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(ZTS_ROOT)/flow/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ZTS_ROOT)/flow/route_post.tcl
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export MIN_CLK_ROUTING_LAYER = M6

@@ -7,6 +7,7 @@
 # can't be judged.
 
 set trunk_layers   {M6 M7}
+set trunk_cuts     {V6}
 set pin_reach      1.0
 set reserved_layer M7
 set reserved_every 5
@@ -132,8 +133,8 @@ while {[llength $visit]} {
     if {$leaf} { incr leaves } else { lappend trunks $net }
 }
 
-# Shapes below M6 count as a pin's via stack when they lie within pin_reach
-# of one of the net's pins.
+# The V6 cuts join the two trunk layers. Other shapes below M6 count as a
+# pin's via stack when they lie within pin_reach of one of the net's pins.
 set reach [expr {round($pin_reach * $dbu)}]
 set off_layer 0
 set off_nets {}
@@ -151,7 +152,7 @@ foreach net $trunks {
     foreach shape $shapes {
         lassign $shape layer x0 y0 x1 y1 kind
         incr trunk_shapes
-        if {$layer in $trunk_layers} continue
+        if {$layer in $trunk_layers || $layer in $trunk_cuts} continue
         set near 0
         foreach pin $pins {
             if {$x0 < [$pin xMax] + $reach && $x1 > [$pin xMin] - $reach &&
