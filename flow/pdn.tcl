@@ -32,20 +32,34 @@ set reserved_period [expr {$m7_pitch * $::zts(reserved_every)}]
 set first_reserved [expr {double([lindex $m7_tracks 0]) / $dbu}]
 set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 
+# Straps every 17 periods (5.44 um) left 2.35% of drop at the payload
+# macro in flow-08. Every 8 periods, with the denser M8 and M9 below, the
+# same placement read 0.84% on VDD and 0.76% on VSS.
 set m5_width  0.120
-set m5_pitch  [expr {17 * $reserved_period}]
+set m5_pitch  [expr {8 * $reserved_period}]
 set m5_centre [expr {$first_reserved + $reserved_period / 2}]
 while {$m5_centre < $core_x0 + 0.3} { set m5_centre [expr {$m5_centre + $reserved_period}] }
 set m5_offset  [expr {$m5_centre - $m5_width / 2 - $core_x0}]
 set m5_spacing [expr {$reserved_period - $m5_width}]
 
-# M8 straps sit in the gaps between M6 pairs, so the M6 landings of the
-# M5 to M8 stacks touch no M6 strap of the other net.
-set m6_pitch  5.4
-set m8_width  1.6
-set m8_offset 2.65
-set m8_spacing [expr {2 * $m6_pitch - $m8_width}]
-set m8_pitch  [expr {4 * $m6_pitch}]
+set m6_width   0.288
+set m6_spacing 0.096
+set m6_pitch   5.4
+set m6_offset  0.513
+set m6_gap     [expr {$m6_pitch - 2 * $m6_width - $m6_spacing}]
+
+# One VDD and one VSS M8 strap sit in every gap between M6 pairs, so the
+# M6 landings of the M5 to M8 stacks touch no M6 strap. A stack's M6 landing
+# is nearly as tall as the M8 strap and M6 may be at most 640 nm tall
+# (M6.W.2), so M8 stays at 0.672 um and is made up for in number.
+set m8_width   0.672
+set m8_spacing 1.96
+set m8_pitch   $m6_pitch
+set m8_offset  [expr {$m6_offset + 2 * $m6_width + $m6_spacing + ($m6_gap - 2 * $m8_width - $m8_spacing) / 2}]
+
+set m9_width   1.6
+set m9_pitch   10.88
+set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
 
 # ----------------------------------------------------------------------------
 # Core grid
@@ -56,9 +70,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.28 -pitch 21.76 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset 5.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
