@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# outline.tcl - die and core of zts from the synthesized area
+# outline.tcl - die and core of zts
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -20,29 +20,25 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core at the starting utilization, 3:2 and wider than tall
-set site [zts_site]
-set site_width  [expr {double([$site getWidth]) / $dbu}]
-set row_height  [expr {double([$site getHeight]) / $dbu}]
-
-set core_area [expr {($cell_area + $macro_area) / $::zts(utilization)}]
-set core_height [expr {sqrt($core_area / $::zts(aspect))}]
-set core_width  [expr {$core_height * $::zts(aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-
-set margin $::zts(die_margin)
-set die_width  [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# Die of the RTL freeze
+# The outline is held at the figures of the frozen RTL's first full pass
+# (52% starting utilization, 3:2), so that a change of synthesis settings
+# during closure can't move it. The floorplan check still compares the
+# starting utilization with 52%.
+set die_width  $::zts(die_width)
+set die_height $::zts(die_height)
+set margin     $::zts(die_margin)
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-    [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+    [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
 
 # Kept in the database for the floorplan check
 odb::dbDoubleProperty_create $block zts_synth_cell_area $cell_area
 odb::dbDoubleProperty_create $block zts_synth_macro_area $macro_area
 
-utl::info FLW 901 [format "Cells %.1f um2, macros %.1f um2, core %.2f x %.2f um at %.0f%%." \
-    $cell_area $macro_area $core_width $core_height [expr {100 * $::zts(utilization)}]]
+utl::info FLW 901 [format "Cells %.1f um2, macros %.1f um2, core %.1f um2, starting utilization %.1f%%." \
+    $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 utl::info FLW 902 "DIE_AREA $::env(DIE_AREA), CORE_AREA $::env(CORE_AREA)"
