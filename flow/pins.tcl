@@ -58,15 +58,19 @@ set_io_pin_constraint -pin_names [ports l2_req*] -region [span right $meta_high 
 set_io_pin_constraint -pin_names [ports l2_cpl* l2_wb*] -region [span right [expr {$core_y0 + 1}] $meta_low]
 
 # ----------------------------------------------------------------------------
-# North edge: AHB-Lite over the control unit
+# North edge: AHB-Lite over the control unit, with its clock and reset
 # ----------------------------------------------------------------------------
 
+# hclk and hresetn sit beside the bus, so that the fabric tree and the
+# fabric reset synchronizer stay with the control unit. From the south edge
+# the synchronizer was placed by its port, 100 um from the rest of its leaf.
 set_io_pin_constraint -pin_names [ports ahb_*] -region [span top [expr {$middle - 25}] [expr {$middle + 25}]]
+set_io_pin_constraint -pin_names [ports hclk hresetn] -region [span top [expr {$middle + 26}] [expr {$middle + 30}]]
 
 # ----------------------------------------------------------------------------
-# South edge: clocks and resets in the middle, test ports beside them
+# South edge: core clock and reset in the middle, test ports beside them
 # ----------------------------------------------------------------------------
 
-set_io_pin_constraint -pin_names [ports clk rst_n hclk hresetn] -region [span bottom [expr {$middle - 2}] [expr {$middle + 2}]]
+set_io_pin_constraint -pin_names [ports clk rst_n] -region [span bottom [expr {$middle - 2}] [expr {$middle + 2}]]
 set_io_pin_constraint -pin_names [ports scan_en scan_in*] -region [span bottom [expr {$middle - 14}] [expr {$middle - 3}]]
 set_io_pin_constraint -pin_names [ports test_mode scan_out*] -region [span bottom [expr {$middle + 3}] [expr {$middle + 14}]]

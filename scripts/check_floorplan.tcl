@@ -41,8 +41,8 @@ set sides {
     ahb_   north
     clk    south
     rst_n  south
-    hclk   south
-    hresetn south
+    hclk   north
+    hresetn north
     scan_  south
     test_mode south
 }
