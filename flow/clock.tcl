@@ -113,71 +113,6 @@ source $::env(ZTS_ROOT)/constraints/zts_func.sdc
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Register balance
-# ----------------------------------------------------------------------------
-
-# The tree builder clocks the gates on a tree of their own, which leaves many
-# gated registers 60 ps or more ahead of the rest. A leaf net whose earliest
-# register is more than the window ahead of the latest register of the
-# first round gets a buffer, over a few rounds, unless that would take its
-# own latest register past that mark. The port registers take a narrower
-# window, so that they stay within 25 ps of their mean. Latency is the late
-# arrival at the slow corner.
-set window_ps      55.0
-set port_window_ps 20.0
-set buffer_ps      20.0
-
-set port_pins {}
-foreach prefix {rast_ dt_ l2_} {
-    foreach path [find_timing_paths -from [get_ports ${prefix}* -filter "direction == input"] \
-            -group_path_count 100000 -endpoint_path_count 1] {
-        regsub {/[^/]+$} [get_full_name [get_property $path endpoint]] {} register
-        dict set port_pins $register/CLK 1
-    }
-    foreach path [find_timing_paths -to [get_ports ${prefix}* -filter "direction == output"] \
-            -group_path_count 100000 -endpoint_path_count 4] {
-        regsub {/[^/]+$} [get_full_name [get_property $path startpoint]] {} register
-        dict set port_pins $register/CLK 1
-    }
-}
-utl::info FLW 976 "[dict size $port_pins] port registers on the rast_, dt_ and l2_ paths."
-
-set ceiling ""
-for {set round 1} {$round <= 5} {incr round} {
-    set earliest {}
-    set latest {}
-    set port_earliest {}
-    set nets {}
-    foreach pin [all_registers -clock_pins -clock clk] {
-        set arrival [get_property $pin arrival_max_rise]
-        set net [get_nets -of_objects $pin]
-        set name [get_full_name $net]
-        dict set nets $name $net
-        if {![dict exists $earliest $name] || $arrival < [dict get $earliest $name]} { dict set earliest $name $arrival }
-        if {![dict exists $latest $name] || $arrival > [dict get $latest $name]} { dict set latest $name $arrival }
-        if {[dict exists $port_pins [get_full_name $pin]] &&
-            (![dict exists $port_earliest $name] || $arrival < [dict get $port_earliest $name])} {
-            dict set port_earliest $name $arrival
-        }
-    }
-    if {$ceiling eq ""} { set ceiling [tcl::mathfunc::max {*}[dict values $latest]] }
-
-    set delayed 0
-    dict for {name arrival} $earliest {
-        if {[dict get $latest $name] + $buffer_ps > $ceiling} continue
-        set early [expr {$arrival < $ceiling - $window_ps}]
-        if {[dict exists $port_earliest $name] && [dict get $port_earliest $name] < $ceiling - $port_window_ps} { set early 1 }
-        if {!$early} continue
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [dict get $nets $name] \
-            -buffer_name clock_balance_${round}_$delayed -net_name clock_balance_net_${round}_$delayed
-        incr delayed
-    }
-    utl::info FLW 975 [format "Balance round %d: registers up to %.1f ps, %d leaf nets delayed." $round $ceiling $delayed]
-    if {!$delayed} break
-    estimate_parasitics -placement
-}
-
-# ----------------------------------------------------------------------------
 # Leaf slew
 # ----------------------------------------------------------------------------
 
@@ -212,6 +147,18 @@ for {set round 1} {$round <= 3} {incr round} {
 # mostly small gated and hclk trees built as one cluster.
 source [file join [file dirname [info script]] clock_leaves.tcl]
 zts_split_slow_leaves $slew_ps 12.0 3 clock_split {estimate_parasitics -placement}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Register balance
+# ----------------------------------------------------------------------------
+
+# The tree builder clocks the gates on a tree of their own, which leaves many
+# gated registers 60 ps or more ahead of the rest. Early leaves get a buffer
+# over a few rounds, after the leaf repairs above, which change arrivals.
+# Port registers take a narrower window, so that they stay within 25 ps of
+# their mean.
+zts_balance_leaves 55.0 20.0 20.0 5 clock_balance {estimate_parasitics -placement}
 
 foreach corner {slow fast} {
     report_clock_skew -setup -corner $corner
@@ -220,6 +167,11 @@ foreach corner {slow fast} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+
+# Hold is repaired with the RVT hold buffers, which the platform's *xp*
+# pattern bars. With BUFx2 alone, 14,400 cells still left scan hops 24 ps
+# short at FF; the HB cells closed them with 9,800 (flow-08 tree database).
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 
 source $::env(ZTS_ROOT)/flow/padding.tcl
 repair_timing_helper
