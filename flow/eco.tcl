@@ -10,6 +10,10 @@ source [file join [file dirname [info script]] setup.tcl]
 zts_read_corners
 read_db $::env(ZTS_DB)
 set block [ord::get_db_block]
+
+# The flow's cell choice, with the RVT hold buffers as in the tree stage
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 # Setup and slew are repaired with scan_en held at 0 as in function, since
 # the clock gates' enable checks apply only then. Hold follows with scan_en
 # free, so that the shift paths are repaired as well.
@@ -69,14 +73,23 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Clock leaves over 55 ps at SS are split once more, ahead of the hold
-# repair that their new arrivals need. Sign-off allows 60 ps at the typical
-# corner.
+# Clock leaves over 55 ps at SS are split once more, and early leaves are
+# delayed once more, ahead of the hold repair that their new arrivals need.
+# Sign-off allows 60 ps at the typical corner.
 source [file join [file dirname [info script]] clock_leaves.tcl]
 zts_split_slow_leaves 55.0 12.0 1 eco_clock_split {}
+zts_balance_leaves 55.0 20.0 20.0 1 eco_clock_balance {}
 
-repair_design
-repair_timing -setup -setup_margin 10
+# Slew and capacitance are repaired with scan_en free, since its net is a
+# constant under case analysis and would carry no slew. The margin covers
+# the routing of the repaired nets.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+# Routing the changed nets again cost 14 ps of setup in flow-08, so setup
+# is repaired with a margin over that.
+repair_timing -setup -setup_margin 25
 utl::info FLW 994 [format "After setup repair: setup %.1f ps." [zts_slack setup]]
 
 unset_case_analysis [get_ports scan_en]
@@ -86,7 +99,7 @@ repair_timing -hold -hold_margin $hold_margin
 # repair_timing leaves a few hold endpoints where a buffer at the driver
 # would cost setup elsewhere (RSZ-0064). Each gets a buffer of its own
 # ahead of the pin, over a few rounds.
-set hold_cell BUFx2_ASAP7_75t_R
+set hold_cell HB1xp67_ASAP7_75t_R
 for {set round 1} {$round <= 4} {incr round} {
     set pins {}
     foreach corner {slow fast} {
@@ -145,8 +158,15 @@ dict for {name net} $touched {
 utl::info FLW 990 "$changed new, resized or moved cells, [dict size $touched] nets to route again."
 
 # A few repaired nets may cross full edges of the routed design, which the
-# detailed router then settles.
+# detailed router then settles. Trunk nets routed again are held to M6 and
+# M7 as in the global route stage.
 global_route -end_incremental -allow_congestion
+source [file join [file dirname [info script]] trunk_guides.tcl]
+set rerouted_trunks {}
+foreach net [zts_trunk_nets] {
+    if {[$net getWire] eq "NULL"} { lappend rerouted_trunks $net }
+}
+zts_lift_trunk_guides $rerouted_trunks
 detailed_route -output_drc $::env(ZTS_ECO_DRC) -verbose 1
 write_db [file rootname $::env(ZTS_ECO_DB)]_unfilled.odb
 

@@ -51,9 +51,9 @@ FLOW_FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/m
 	flow/pdn.tcl flow/setup.tcl flow/route_layers.tcl flow/parasitics.tcl
 FLOW_PLACE_INPUTS = flow/padding.tcl flow/scan_stitch.tcl flow/connect.tcl flow/setup.tcl flow/report.tcl
 FLOW_CTS_INPUTS = flow/pre_clock.tcl flow/clock.tcl flow/clock_leaves.tcl flow/padding.tcl
-FLOW_GROUTE_INPUTS = flow/route.tcl flow/route_layers.tcl flow/padding.tcl
+FLOW_GROUTE_INPUTS = flow/route.tcl flow/route_layers.tcl flow/padding.tcl flow/route_post.tcl flow/trunk_guides.tcl
 FLOW_ROUTE_INPUTS = flow/padding.tcl
-FLOW_ECO_INPUTS = flow/eco.tcl flow/clock_leaves.tcl flow/padding.tcl flow/route.tcl flow/route_layers.tcl flow/parasitics.tcl
+FLOW_ECO_INPUTS = flow/eco.tcl flow/trunk_guides.tcl flow/clock_leaves.tcl flow/padding.tcl flow/route.tcl flow/route_layers.tcl flow/parasitics.tcl
 FLOW_FINISH_INPUTS = flow/final.tcl
 
 # Timing summary of a stage's database: $(1) stage, $(2) database, $(3) SDC,
@@ -128,6 +128,7 @@ eco: route
 	    ZTS_DB=$(FLOW_BUILD)/routed.odb ZTS_ECO_DB=$(FLOW_BUILD)/eco.odb ZTS_ROOT=$(CURDIR) \
 	    ZTS_ECO_DRC=$(FLOW_BUILD)/eco_drc.rpt \
 	    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 FILL_CELLS="$(FLOW_FILL)" \
+	    DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    $(OPENROAD_BATCH) -log $(FLOW_BUILD)/eco.log flow/eco.tcl > $(FLOW_BUILD)/eco.out 2>&1 && \
 	    cp $(FLOW_BUILD)/eco.odb $(FLOW_RESULTS)/5_route.odb)
 	@grep -E 'FLW-099[0-3]' $(FLOW_BUILD)/eco.log
@@ -175,7 +176,7 @@ ci-flow: place early check-floorplan check-floorplan-fails
 FLOW_SCAN := $(FLOW_BUILD)/scan
 
 .PHONY: scan-shift scan-shift-fails check-rules check-rules-fails check-clocks \
-	check-clocks-fails check-size check-size-fails flow-checks signoff images placed-image
+	check-clocks-fails check-size check-size-fails flow-checks flow-checks-fails signoff images placed-image
 
 scan-shift: finish
 	@mkdir -p $(FLOW_SCAN)
@@ -247,14 +248,18 @@ check-clocks-fails: finish
 
 flow-checks: scan-shift check-rules check-clocks check-size
 
+flow-checks-fails: scan-shift-fails check-rules-fails check-clocks-fails check-size-fails
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 SIGNOFF_OUT := $(abspath $(BUILD))/signoff-full
 
-# A clean rebuild to GDS, then the project's scripts, then the sign-off run
-# with its log in its own folder. Every part runs, and any failure fails.
+# A clean rebuild to GDS, then the project's scripts with their bad cases,
+# the four-state reset run, the sign-off run with its log in its own folder,
+# and the hand-off views with their read-backs. Every part runs, and any
+# failure fails.
 signoff:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports \
 	    $(FLOW_BUILD)/*.hash $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.gds $(FLOW_BUILD)/synth.v
@@ -262,8 +267,12 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	$(MAKE) -k flow-checks || status=1; \
+	$(MAKE) -k flow-checks-fails || status=1; \
+	$(MAKE) reset-xsim || status=1; \
 	signoff run signoff/zts.toml --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) > $(SIGNOFF_OUT)/run.log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_OUT)/run.log; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-check-fails || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
