@@ -175,14 +175,16 @@ zts_lift_trunk_guides $rerouted_trunks
 # the moved cells (DRT-1231, on a scan-enable pin in the trial on flow-08).
 # The pins are read from the log, every net of their cells and of the cells
 # within 1 um loses its wires, and the router runs again.
+# The make target logs the session beside the database.
+set eco_log [file rootname $::env(ZTS_ECO_DB)].log
 set dbu [$block getDbUnitsPerMicron]
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
     if {![catch {detailed_route -output_drc $::env(ZTS_ECO_DRC) -verbose 1} message]} break
     if {$message ne "DRT-1231" || $attempt == 3} { error $message }
-    set log [open $::env(ZTS_ECO_LOG)]
+    set log [open $eco_log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
     close $log
-    if {![llength $pins]} { error "DRT-1231 with no pin in $::env(ZTS_ECO_LOG)" }
+    if {![llength $pins]} { error "DRT-1231 with no pin in $eco_log" }
     set cleared {}
     foreach {match pin} $pins {
         regsub {/[^/]+$} $pin {} name

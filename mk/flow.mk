@@ -126,7 +126,7 @@ eco: route
 	        > $(FLOW_BUILD)/routed-signoff.log 2>&1 && \
 	    ZTS_SPEF_DIR=$(FLOW_ROUTED_SIGNOFF)/parasitics \
 	    ZTS_DB=$(FLOW_BUILD)/routed.odb ZTS_ECO_DB=$(FLOW_BUILD)/eco.odb ZTS_ROOT=$(CURDIR) \
-	    ZTS_ECO_DRC=$(FLOW_BUILD)/eco_drc.rpt ZTS_ECO_LOG=$(FLOW_BUILD)/eco.log \
+	    ZTS_ECO_DRC=$(FLOW_BUILD)/eco_drc.rpt \
 	    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 FILL_CELLS="$(FLOW_FILL)" \
 	    DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    $(OPENROAD_BATCH) -log $(FLOW_BUILD)/eco.log flow/eco.tcl > $(FLOW_BUILD)/eco.out 2>&1 && \
