@@ -113,14 +113,19 @@ foreach port $clock_ports {
     }
     lappend visit [$bterm getNet]
 }
+# A net that drives nothing leads to no flop, so it is no trunk; such nets
+# are counted and named in the result.
 set seen {}
+set unloaded {}
 while {[llength $visit]} {
     set visit [lassign $visit net]
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
     set leaf 0
+    set loads 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
+        incr loads
         set inst [$iterm getInst]
         if {![tree_cell $inst] || [[$iterm getMTerm] getName] ni {A CLK}} {
             set leaf 1
@@ -130,7 +135,13 @@ while {[llength $visit]} {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend visit [$output getNet] }
         }
     }
-    if {$leaf} { incr leaves } else { lappend trunks $net }
+    if {!$loads && ![llength [$net getBTerms]]} {
+        lappend unloaded [$net getName]
+    } elseif {$leaf} {
+        incr leaves
+    } else {
+        lappend trunks $net
+    }
 }
 
 # The V6 cuts join the two trunk layers. Other shapes below M6 count as a
@@ -170,8 +181,9 @@ if {![llength $trunks] || !$leaves} {
 } elseif {[llength $unrouted]} {
     result clock_trunks [llength $unrouted] "trunk nets without wires, first [lindex $unrouted 0]"
 } else {
-    result clock_trunks $off_layer [expr {$off_layer ? "shapes off [join $trunk_layers { and }] on [llength $off_nets] nets, first [lindex $off_nets 0]" : \
-        "[llength $trunks] trunk nets ($trunk_shapes shapes) on [join $trunk_layers { and }] beside $leaves leaf nets"}]
+    set spare [expr {[llength $unloaded] ? ", [llength $unloaded] clock nets driving nothing, first [lindex $unloaded 0]" : ""}]
+    result clock_trunks $off_layer [expr {$off_layer ? "shapes off [join $trunk_layers { and }] on [llength $off_nets] nets, first [lindex $off_nets 0]$spare" : \
+        "[llength $trunks] trunk nets ($trunk_shapes shapes) on [join $trunk_layers { and }] beside $leaves leaf nets$spare"}]
 }
 
 # ----------------------------------------------------------------------------
