@@ -257,20 +257,20 @@ flow-checks-fails: scan-shift-fails check-rules-fails check-clocks-fails check-s
 SIGNOFF_OUT := $(abspath $(BUILD))/signoff-full
 
 # A clean rebuild to GDS, then the project's scripts with their bad cases,
-# the four-state reset run, the sign-off run with its log in its own folder,
+# the four-state reset run, the sign-off run with its log beside its folder
+# (signoff refuses a folder that holds files of others),
 # and the hand-off views with their read-backs. Every part runs, and any
 # failure fails.
 signoff:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports \
 	    $(FLOW_BUILD)/*.hash $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.gds $(FLOW_BUILD)/synth.v
 	$(MAKE) finish
-	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	$(MAKE) -k flow-checks || status=1; \
 	$(MAKE) -k flow-checks-fails || status=1; \
 	$(MAKE) reset-xsim || status=1; \
-	signoff run signoff/zts.toml --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) > $(SIGNOFF_OUT)/run.log 2>&1 || status=1; \
-	tail -1 $(SIGNOFF_OUT)/run.log; \
+	signoff run signoff/zts.toml --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_OUT).log; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-check-fails || status=1; \
 	exit $$status
