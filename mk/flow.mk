@@ -269,7 +269,7 @@ signoff:
 	$(MAKE) -k flow-checks || status=1; \
 	$(MAKE) -k flow-checks-fails || status=1; \
 	$(MAKE) reset-xsim || status=1; \
-	signoff run signoff/zts.toml --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	signoff run signoff/zts.toml --record --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_OUT).log; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-check-fails || status=1; \
