@@ -217,7 +217,7 @@ check-size: finish
 # OpenSTA passes no edge through a clock gate whose test enable is held at 1,
 # so gated registers have no arrival there.
 check-clocks: finish
-	@mkdir -p $(FLOW_CHECKS); status=0; for corner in slow fast; do for mode in func; do \
+	@mkdir -p $(FLOW_CHECKS); status=0; for corner in slow typical fast; do for mode in func; do \
 	    ( $(call flow_check,clocks,$(FLOW_BUILD)/final.odb,clocks_$${corner}_$${mode},ZTS_CORNER=$$corner ZTS_MODE=$$mode) ) \
 	        > $(FLOW_CHECKS)/clocks_$${corner}_$${mode}.out 2>&1 & \
 	done; done; \

@@ -2,7 +2,7 @@
 # check_clocks.tcl - clock skew, port registers and clock slew of zts
 # ----------------------------------------------------------------------------
 
-# Usage: ZTS_DB=final.odb ZTS_CORNER=slow|fast ZTS_MODE=func|shift
+# Usage: ZTS_DB=final.odb ZTS_CORNER=slow|typical|fast ZTS_MODE=func|shift
 #        openroad -exit scripts/check_clocks.tcl
 # One corner and one mode a session, on extracted parasitics. Exits 1 on any
 # failed or unrunnable item.
@@ -28,7 +28,7 @@ foreach name {ZTS_DB ZTS_CORNER ZTS_MODE} {
 }
 set corner $::env(ZTS_CORNER)
 set mode $::env(ZTS_MODE)
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 set sdc [dict get [list func $root/constraints/zts_func.sdc shift $root/constraints/zts_shift.sdc] $mode]
 puts "corner $corner, mode $mode"
 
