@@ -85,31 +85,92 @@ lowers miss throughput in proportion once the queue is full.
 4 Physical
 ==========
 
-4.1 Pins
+4.1 Outline
+-----------
+
+The block is a rectangle of 212.598 by 143.100 um (30,423 um2) with its
+origin at the lower left corner. The core, with the cell rows and the 13
+macros, lies 2.16 um inside the outline on every side. The abstract is of
+class BLOCK, and the block is placed in R0 or MX, which keeps its pins on
+the edges given below.
+
+4.2 Pins
 --------
 
-The pins are placed by interface, as the table shows.
+The pins are placed by interface, as the table shows. Positions are the
+span of the pin centres along the edge, measured from the origin in the
+release run flow-11.
 
-============= =============================================================
-Edge          Ports
-============= =============================================================
-West          ``rast_*``, ``dt_*``
-East          ``l2_*``
-North         ``ahb_*``
-South         ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_*``, ``test_mode``
-============= =============================================================
+============= ============================================== ===== ========================
+Edge          Ports                                          Layer Span along the edge (um)
+============= ============================================== ===== ========================
+West          ``rast_*`` (66)                                M4    27.660 to 33.900 (y)
+West          ``dt_*`` (45)                                  M4    109.260 to 139.788 (y)
+East          ``l2_cpl*`` (33), ``l2_wb*`` (73)              M4    3.180 to 25.548 (y)
+East          ``l2_req*`` (66)                               M4    117.612 to 123.852 (y)
+North         ``ahb_*`` (86)                                 M5    81.324 to 131.244 (x)
+North         ``hresetn``, ``hclk``                          M5    132.300, 132.396 (x)
+South         ``scan_en``, ``scan_in[8:0]``                  M5    92.364 to 93.228 (x)
+South         ``rst_n``, ``clk``                             M5    104.364, 104.460 (x)
+South         ``scan_out[8:0]``, ``test_mode``               M5    109.356 to 110.220 (x)
+============= ============================================== ===== ========================
 
 Signal pins and wiring use M1 to M7. The supply is brought in on M9, and M8
 and M9 carry only power.
 
-4.2 Reserved tracks
+4.3 Supply
+----------
+
+``VDD`` and ``VSS`` each have 19 pins on M9, straps 1.6 um wide at a pitch of
+10.88 um running across the block, and the top level must connect every one
+of them. The block's own static drop at the workload's power, fed at those
+pins, is given below from sign-off's analysis of the release run. It is the
+block's share of the 2% limit, and the top level's grid must keep its own
+drop within the rest.
+
+======= ============== ================================
+Rail    Drop           Worst place
+======= ============== ================================
+``VDD`` 0.84% (5.9 mV) ``u_ingress.u_queue_odd`` memory
+``VSS`` 0.76% (5.3 mV) ``u_tracker.g_payload`` memory
+======= ============== ================================
+
+4.4 Reserved tracks
 -------------------
 
 One M7 track in five, over the whole outline, is reserved for the GPU's
-top-level routes. The block places no shape on these tracks, and its abstract
-leaves them free, so the top level can route across the block on them.
+top-level routes. The reserved tracks are the vertical M7 tracks at x =
+0.016 + 0.32 k um (k = 0 to 664), 665 in all. The block places no shape on
+them, and its abstract leaves a strip of 0.096 um open over each of them
+through the M7 obstruction, so the top level can route across the block on
+them. M1 to M6 are obstructed over the whole block, and M8 only where the
+grid's straps lie.
 
-4.3 Timing at the ports
+4.5 Clocks
+----------
+
+The clock arrival at the port registers, from each clock port, is given
+below from sign-off's timing of the release run in function mode. The port
+budgets count from the mean arrival, so the top level should balance its
+clock to the block at that figure. The last column gives the latest port
+register's arrival over the mean.
+
+========= ====== ========================= ======================
+Clock     Corner Mean arrival (ps)         Latest over mean (ps)
+========= ====== ========================= ======================
+``clk``   SS     352.2                     43.1
+``clk``   TT     255.8                     35.9
+``clk``   FF     201.3                     32.6
+``hclk``  SS     86.2                      9.4
+``hclk``  TT     62.8                      8.5
+``hclk``  FF     50.0                      8.2
+========= ====== ========================= ======================
+
+Within the core domain the register arrivals spread over 87.9 ps at SS,
+67.2 ps at TT and 55.0 ps at FF (``make check-clocks`` on the flow's own
+extraction), against a limit of 80 ps that SS still misses.
+
+4.6 Timing at the ports
 -----------------------
 
 Each interface is given a share of the core period in which the block's own
@@ -125,3 +186,75 @@ Rasterizer     45% of ``clk``            629 ps
 L2             55% of ``clk``            514 ps
 AHB            40% of ``hclk``           1500 ps
 ============== ========================= =====================================
+
+The budgets assume that the neighbour's port register is clocked at the mean
+arrival of the block's port registers, that each input is driven by about a
+BUFx4 and that each output sees about 10 fF.
+
+4.7 Scan
+--------
+
+The block has nine scan chains, shifted at up to 100 MHz with ``scan_en`` and
+``test_mode`` high. Chains 0 to 7 are clocked by ``clk`` and chain 8 by
+``hclk``, so no chain crosses clocks. ASAP7's scan flop has an inverted
+output, so a pattern inverts at every stage; the tester's patterns must
+allow for it.
+
+===== ================ ================= ========== ==============
+Chain Input            Output            Clock      Flops
+===== ================ ================= ========== ==============
+0-7   ``scan_in[n]``   ``scan_out[n]``   ``clk``    1,536 or 1,537
+8     ``scan_in[8]``   ``scan_out[8]``   ``hclk``   74
+===== ================ ================= ========== ==============
+
+5 Hand-off views
+================
+
+``make handoff`` builds the views from the final routed database into
+``build/handoff`` and reads each one back, and ``make signoff`` runs it
+after the sign-off run. The files are listed below with their sizes in the
+release run.
+
+=================================== =================================================== ===================
+File                                Contents                                            Size (bytes)
+=================================== =================================================== ===================
+``zts.gds``                         Layout with fill, the platform's layer map          128,571,662
+``zts.lef``                         Abstract: outline, pins, supply pins, obstructions  95,942
+``zts_SS.lib``, ``_TT``, ``_FF``    Timing models in function mode, one a corner        about 280,000 each
+``zts.v``                           Netlist of the final layout                         14,810,727
+``zts.pg.v``                        Netlist with supply connections                     19,864,059
+``zts_SS.spef``, ``_TT``, ``_FF``   Sign-off's extraction of the final layout           158,092,504 each
+``zts_func.sdc``, ``zts_shift.sdc`` Constraints of each mode, as sign-off reads them    5,426 and 5,394
+``zts_rules.rpt``                   Rule check of the final layout                      371
+``MANIFEST.txt``, ``README.txt``    File list with sizes and SHA-256, notes             \-
+=================================== =================================================== ===================
+
+The views carry the caveats below.
+
+- The memories have typical-only timing views, so every figure of the
+  timing models that passes through a memory is an estimate.
+- The timing models are in function mode and carry no on-chip variation
+  derate. The top level applies its own derate to the block instance.
+- The models keep the late clock-to-output only, so output hold at the top
+  level reads 6 to 28 ps better than the block's own timing. The top level
+  needs a hold margin of that size on the block's outputs.
+- Sign-off extracts ASAP7 with one set of resistances and capacitances, so
+  the SPEF of the three corners are the same file.
+- The abstract was read back and compared with the layout, but no top-level
+  route has been tried on it.
+
+The read-backs and their tolerances are listed below. Each is seen to fail
+on a bad input in ``tests/cases`` (``make handoff-check-fails``).
+
+============== ================================================= ===================
+Read-back      Comparison                                        Tolerance
+============== ================================================= ===================
+Abstract       Pin names, directions, edges and layers against   Exact
+               the RTL ports and the floorplan; M7 obstructions
+               clear of every reserved track
+Liberty        A port-to-register and a register-to-port path    3 ps
+               of each interface, the model under a wrapper
+               against the block with its SPEF
+Netlist, SPEF  Worst setup and hold slack of each mode at SS     1 ps
+               against sign-off's
+============== ================================================= ===================

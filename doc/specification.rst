@@ -922,15 +922,26 @@ comes straight from one.
 
 The tree of each clock is built after placement from BUFx8 and BUFx12
 buffers, with leaf clusters of at most 10 registers within 30 um, so that
-clock pins see at most 60 ps of slew at the typical corner. Trunks, from the
-root to the last buffer or gate ahead of the registers, route on M6 and M7,
-and leaf nets on any signal layer. The memories' clock pins are taken off the
-clock before the tree is built and joined to the nearest register leaf after
-it, so that no macro tree runs ahead of the registers. A balance step then
-delays early leaf nets by a buffer, until every ``clk`` register lies within
-55 ps of the latest and the port registers within 20 ps of it. The
-constraints are then read again with the tree built, and setup and hold are
-repaired with a hold margin of 20 ps.
+clock pins see at most 60 ps of slew at the typical corner. The memories'
+clock pins are taken off the clock before the tree is built and each is
+joined, through a BUFx12 of its own, to the net that feeds the nearest
+register leaf, so that no macro tree runs ahead of the registers. A leaf
+driver with a pin over 50 ps at the slow corner is sized up, and registers
+of a slow leaf that lie more than 12 um from its driver move to a BUFx12 of
+their own, one for each group of them, fed from the net above the leaf so
+that they keep the leaf's depth. A balance step then delays early leaf nets
+by a buffer, until every ``clk`` register lies within 55 ps of the latest
+and the port registers within 20 ps of it. The constraints are then read
+again with the tree built, and setup and hold are repaired with a hold
+margin of 10 ps, using the RVT hold buffers (HB1xp67 to HB4xp67). The ECO
+round on the routed layout splits and balances the leaves once more on
+sign-off's extraction, ahead of its hold repair at 20 ps.
+
+Trunks, from the root to the last buffer or gate ahead of the registers,
+route on M6 and M7, and leaf nets on any signal layer. Global routing does
+not hold every trunk to its layer range, so after it each trunk guide below
+M6 is moved to M6 (runs along x) or M7 (runs along y), with a full via
+stack kept at each pin.
 
 Clock gates are ``zts_clock_gate`` instances (an ICG cell with a test
 enable) on registers that hold for many cycles: the tracker entries, the
@@ -946,10 +957,12 @@ pattern inverts at each stage.
 11 Floorplan
 ============
 
-The outline is a 3:2 rectangle. The core is sized by the flow from the
-synthesized cell area and the macro area (5,090 um2) at a starting
-utilization of 52%, which gave 207.9 by 138.5 um for the current RTL (run
-flow-06). The floorplan follows the data flow from west to east in the bands
+The outline is a 3:2 rectangle of 212.598 by 143.100 um (30,423 um2), with
+a core of 208.278 by 138.780 um (28,905 um2) 2.16 um inside it. It was
+sized from the synthesized cell area and the macro area (5,090 um2) of the
+frozen RTL at a starting utilization of 52%, and is held at these figures
+from the RTL freeze on, so that a change of synthesis settings can't move
+it. The floorplan follows the data flow from west to east in the bands
 below.
 
 ================= ===============================================================
@@ -965,16 +978,31 @@ East edge         Metadata macros against the edge, pins facing west; L2 port
                   registers, write-back queue, fetch table
 ================= ===============================================================
 
-The control unit sits under the north edge beside the AHB pins, and the
-clock, reset and scan pins at the middle of the south edge. Rasterizer and
+The control unit sits under the north edge beside the AHB pins, with
+``hclk`` and ``hresetn`` next to them, so that the fabric clock tree and the
+fabric reset synchronizer stay with the control unit. ``clk``, ``rst_n`` and
+the scan pins are at the middle of the south edge. Rasterizer and
 depth-test pins are on the west edge, L2 pins on the east edge. Each macro
 has a halo and a channel on its pin side for hold buffers, and no row shorter
 than 14 um is left beside a macro, since such rows get no taps. Each macro is
 placed at a height where its M4 signal pins lie on the M4 tracks, since the
 router found no access to some pins of a macro placed off them.
 
-The power grid has M1 and M2 rails, M5 and M6 straps that also cross the
-macros' M4 supply pins, and M8 and M9 straps fed from block pins on M9.
+The power grid is given in the table below. The memories' M4 supply pins
+connect to the M5 straps that cross them. The M8 width is held at 0.672 um
+because each M5-to-M8 via stack lands on M6 with a pad nearly as tall as
+the M8 strap, and M6 may be at most 640 nm tall.
+
+===== =============================================== ==============================
+Layer Straps                                          Pitch
+===== =============================================== ==============================
+M1/M2 Rails on the cell rows                          0.54 um
+M5    0.12 um, centred between two reserved M7 tracks 2.56 um (8 reserved periods)
+M6    Pairs of 0.288 um, 0.096 um apart               5.4 um
+M8    0.672 um, one VDD and one VSS in each M6 gap    5.4 um
+M9    1.6 um, the block's supply pins (19 a supply)   10.88 um
+===== =============================================== ==============================
+
 Signals use M1 to M7. The manufacturability rules are applied by the flow
 from the installed kit: one M7 track in five carries no shape of the block
 (routing blockages from the floorplan on, power vias placed off them),
@@ -990,4 +1018,5 @@ called for no change to the RTL: its timing misses were closed in the
 layout, and its crossing and structure findings were reserved port fields
 and the register handshake, listed in the sign-off configuration. A later
 change to the RTL needs a reason from a report, a review finding or a
-failing test, and is recorded here with it.
+failing test, and is recorded here with it. The release run flow-11
+(release 1.0) was made on the same RTL.

@@ -1,6 +1,6 @@
-==================================================
+===================================================
 flow-08: first full pass of zts to GDS and sign-off
-==================================================
+===================================================
 
 1 Purpose
 =========

@@ -35,6 +35,14 @@ flow-08  38e7576   cts          +3.0     0          -24.4   \-       \-    89788
 flow-08  38e7576   groute       +49.4    0          -29.9   0        \-    90666  60.9 %
 flow-08  38e7576   route        -53.3    -851       +8.1    0        0     \-     \-
 flow-08  38e7576   final        -3.0     -3         +6.0    0        0     91375  61.1 %
+flow-09  e8c0a13+  place        +29.6    0          -8.2    0.19     \-    72572  55.2 %
+flow-10  e8c0a13+  place        +52.8    0          -8.9    0.19     \-    72513  55.2 %
+flow-10  e8c0a13+  cts          -8.2     -248       -0.6    \-       \-    82324  60.2 %
+flow-11  089d7be   place        +39.1    0          -9.8    0.19     \-    72462  55.2 %
+flow-11  089d7be   cts          +0.3     0          -1.6    \-       \-    80460  58.9 %
+flow-11  089d7be   groute       \-       \-         \-      0        \-    80762  59.0 %
+flow-11  089d7be   route        -44.4    \-         +1.0    0        0     \-     \-
+flow-11  089d7be   final        -45.2    -123       +0.8    0        0     85474  60.7 %
 ======== ========= ============ ======== ========== ======= ======== ===== ====== =======
 
 Runs flow-01 to flow-03 used RTL from the working tree on top of commit
@@ -67,3 +75,14 @@ sign-off run (flow-08.rst). Its route and final rows give sign-off's own
 timing of the routed database before the ECO round and of the final one,
 and its DRC column the detailed router's count, which sign-off's routing
 check confirmed on the final layout.
+
+Runs flow-09 and flow-10 were trials in a second work tree on top of
+e8c0a13, with the outline, pin, clock-tree and hold changes that were then
+committed as 2f62299 to 224b305. Run flow-09 placed the design with the
+bank columns swapped, which was not kept, and run flow-10 took the kept
+changes through the clock tree (flow-09.rst).
+
+Run flow-11 is the release run of release 1.0: ``make signoff`` from a
+clean clone, whose flow files are those of commit 089d7be (flow-11.rst). Its
+route and final rows give sign-off's timing of the routed database before
+the ECO round and of the final one.

@@ -9,51 +9,66 @@ to the depth test in coverage order. It is one flat block in ASAP7 with 13
 SRAM macros, clocked at 875 MHz (`clk`) with a 400 MHz AHB-Lite port
 (`hclk`).
 
-![Placed floorplan](doc/images/zts_placed.png)
+This is release 1.0 of the block, made by run flow-11 (`make signoff` on a
+clean clone; its flow files are those of commit 089d7be). The block is
+**not signed off**: sign-off's setup and slew checks and three of the
+project's own checks are still open, as listed below. Every view of the
+hand-off is built and read back.
 
-The picture is the placed design of run flow-08 (made by `make
-placed-image`): macros in light grey, gates in dark grey, and flops coloured
-by unit (release yellow, tracker red, hazard orange, banks 0 and 1 blue,
-banks 2 and 3 light blue, metadata purple, ingress green, control pink). The
-routed layout of the same run is `doc/images/zts_routed.png` (`make
-images`).
+![Routed layout of release 1.0](doc/images/zts_routed.png)
+
+The picture is the routed layout of run flow-11 (made by `make images`).
+The placed design of the same run, with the flops coloured by unit, is
+`doc/images/zts_placed.png`.
 
 ## Targets and results
 
-The table gives each target against the latest measured figure and the run
-that measured it. Timing through the macros rests on their typical-only
-views and is an estimate.
+The table gives each target against the figure of release run flow-11,
+unless another run is named. Timing through the macros rests on their
+typical-only views and is an estimate.
 
-| Target | Goal | Measured | Run |
+| Target | Goal | Measured | Source |
 |---|---|---|---|
-| Hit lookups per cycle | 4.0 | 4.000 | bench `test=workload`, RTL of c1ec103 |
-| Hit latency | at most 8 cycles | 8 | bench `test=workload`, RTL of c1ec103 |
-| Miss sectors per cycle per 64 entries | at least 0.625 | 0.627 (0.4703 at 48 entries) | bench `test=workload`, RTL of c1ec103 |
+| Hit lookups per cycle | 4.0 | 4.000 | bench `test=workload` in the sign-off run |
+| Hit latency | at most 8 cycles | 8 | bench `test=workload` in the sign-off run |
+| Miss sectors per cycle per 64 entries | at least 0.625 | 0.627 (0.4703 at 48 entries) | bench `test=workload` in the sign-off run |
 | Tracker entries | 48 to 96 | 48 | RTL parameter |
-| Coverage | 90% of lines and branches | lines 99.5%, branches 99.4% | `signoff run`, flow-08 |
-| Setup, 875 MHz, 5% OCV, func | WNS at least 0 at every corner | -3.0 ps at SS (one endpoint), +121 ps at TT, +184 ps at FF | `signoff run`, flow-08 |
-| Hold, func and shift | at least 0 at every corner | +36 ps at SS, +20 ps at TT, +6 ps at FF, both modes | `signoff run`, flow-08 |
-| Skew in the core domain | at most 80 ps at each corner | 110.2 ps at SS, 66.4 ps at FF | `make check-clocks`, flow-08 |
-| Port registers | within 25 ps of their mean | 28.6 ps at SS, 17.7 ps at FF | `make check-clocks`, flow-08 |
-| Synthesized cells | about 50,000 (plan) | 74,739, with 12,364 flops | flow-07 |
-| Placed instances | about 50,000 (plan) | 91,375 | flow-08 |
-| Utilization | 52% at the start | 52.0% at the start, 61.1% final | flow-08 |
-| SLVT share | at most 25% of cells | 9.3% | `make check-size`, flow-08 |
-| Router violations, DRC, LVS | none | 0 router violations; DRC 125 markers of 2 rules; LVS pass | `signoff run`, flow-08 |
-| Manufacturability rules | no violation | padding 0, reserved tracks 0, clock trunks 4,548 shapes below M6 | `make check-rules`, flow-08 |
-| Static IR drop | at most 2% per rail | 2.33% VDD, 2.35% VSS | `signoff run`, flow-08 |
-| Power at 875 MHz, workload | reported | 79.96 mW | `signoff run`, flow-08 |
+| Coverage | 90% of lines and branches | lines 99.5%, branches 99.4% | `signoff run` |
+| Setup, 875 MHz, 5% OCV, func | WNS at least 0 at every corner | **-45.2 ps at SS** (8 endpoints), +121 ps at TT, +179 ps at FF | `signoff run` |
+| Setup, scan shift | WNS at least 0 | +487 ps at SS | `signoff run` |
+| Hold, func and shift | at least 0 at every corner | +29 ps at SS, +18 ps at TT, +0.8 ps at FF | `signoff run` |
+| Slew, capacitance, fanout | within Liberty | **8 pins over 320 ps** (the `test_mode` net) | `signoff run` |
+| Clock-pin slew | at most 60 ps at TT | 42.5 ps | `signoff run` |
+| Skew in the core domain | at most 80 ps at each corner | **87.9 ps at SS**, 67.2 ps at TT, 55.0 ps at FF | `make check-clocks` |
+| Port registers | within 25 ps of their mean | **27.4 ps at SS**, 20.6 ps at TT, 16.6 ps at FF | `make check-clocks` |
+| Placed instances | about 50,000 (plan) | 85,474 | `signoff run` |
+| Die area | 30,400 to 30,430 um2 | 30,423 um2 (212.598 x 143.100 um) | `signoff run` |
+| Utilization | 52% at the start | 52.0% at the start, 60.7% final | `make check-size` |
+| SLVT share | at most 25% of cells | 10.0% | `make check-size` |
+| Router violations, DRC, LVS | none | 0 router violations; DRC 0 markers in the judged rules (55,272 in 16 rules that stock blocks also break, on 66 of 330 windows); LVS pass | `signoff run` |
+| Manufacturability rules | no violation | padding 0, reserved tracks 0, **clock trunks 4,845 shapes below M6** | `make check-rules` |
+| Static IR drop | at most 2% per rail | 0.84% VDD, 0.76% VSS | `signoff run` |
+| Power at 875 MHz, workload | reported | 79.95 mW | `signoff run` |
+| Scan | full scan, shift at 100 MHz | 9 chains, 12,364 flops, 0 wrong bits | `make scan-shift` |
 
-The design is not signed off. The first full pass (run flow-08) ended
-SIGNOFF FAIL with 23 checks passed: setup missed by 3 ps on one endpoint,
-25 scan-enable pins and 3 clock pins over their slew limits, IR drop over
-2%, two DRC rules on the upper metals, and, in the project's own checks, the
-clock trunks, core skew and port-register spread. Each miss stands with its
-figure in `signoff/pending`.
+The sign-off run gave SIGNOFF FAIL with 23 checks passed. Its `clocks`,
+`ir` and `drc` checks failed only on rows of `signoff/pending` that no
+longer matched a miss, which were then removed. `slack` and `electrical`
+stay open. Each open item stands with its figure and cause in
+`signoff/pending`:
+
+- Setup at SS, -45.2 ps on 8 clock-gate enables of the tracker. The ECO
+  round reached +25.2 ps, then its hold repair added 4,671 hold buffers,
+  whose routing lost 70 ps.
+- Slew on the `test_mode` net (26 loads, no buffer), which every mode holds
+  constant, so no repair step sees it.
+- Clock trunks, core skew and port-register spread at SS, and 57 clock
+  buffers left without loads by the leaf split.
 
 The RTL is frozen at commit c1ec103 (the Casablanca-ZTS specification,
-section 12). The runs that made the figures are in `runs/`, with the full
-pass in `runs/flow-08.rst`.
+section 12). The runs that made the figures are in `runs/`, with the
+release run in `runs/flow-11.rst`. The integration notes
+(`doc/integration.rst`) describe the hand-off.
 
 ## Building and testing
 
@@ -78,7 +93,10 @@ Other targets:
 | `make synth floorplan place` | Flow stages, each saving a database in `build/flow` |
 | `make cts groute route eco finish` | Clock tree, routing, the ECO round on the sign-off extraction, fill and GDS |
 | `make flow-checks` | The project's own checks on the final layout: scan shift, rules, skew, size |
-| `make signoff` | The whole flow from a clean checkout, `signoff run` in full and the project's own checks |
+| `make flow-checks-fails` | Each of those checks on its bad case |
+| `make signoff` | The whole flow from a clean build, the project's checks with their bad cases, `signoff run` in full and the hand-off |
+| `make handoff` | The hand-off views from the final layout into `build/handoff`, each read back |
+| `make handoff-check-fails` | Each read-back of the hand-off run on its bad input |
 
 `build/` may be a link to a folder elsewhere. Every stage reruns when the
 content of its inputs changes.
@@ -93,7 +111,7 @@ content of its inputs changes.
 | `model/` | Murphi models of the fill protocol and the lookup pipeline |
 | `constraints/` | One SDC per mode (`func`, `shift`) |
 | `flow/` | The flow's Tcl library and settings |
-| `scripts/` | The project's own checks |
+| `scripts/` | The project's own checks, the hand-off views and their read-backs |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, review, models, verification |
 | `runs/` | Table of runs and a record of each run that decided something |
