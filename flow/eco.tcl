@@ -73,6 +73,21 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Leaf buffers that the tree stage's leaf split left without registers go
+# (57 in flow-11), and the nets that fed them are routed again.
+set freed_inputs {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+    if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+    lappend freed_inputs $input
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+utl::info FLW 987 "Removed [llength $freed_inputs] clock buffers that drive nothing."
+
 # Clock leaves over 55 ps at SS are split once more, and early leaves are
 # delayed once more, ahead of the hold repair that their new arrivals need.
 # Sign-off allows 60 ps at the typical corner. The balance window is wider
@@ -83,20 +98,24 @@ source [file join [file dirname [info script]] clock_leaves.tcl]
 zts_split_slow_leaves 55.0 12.0 1 eco_clock_split {}
 zts_balance_leaves 70.0 20.0 20.0 1 eco_clock_balance {}
 
-# Slew and capacitance are repaired with scan_en free, since its net is a
-# constant under case analysis and would carry no slew. The margin covers
+# Slew and capacitance are repaired with scan_en and test_mode free, since
+# a net held constant by case analysis carries no slew. test_mode, held in
+# every mode, reached 379 ps on its 26 loads in flow-11. The margin covers
 # the routing of the repaired nets.
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Routing the changed nets again cost 14 ps of setup in flow-08, so setup
 # is repaired with a margin over that.
 repair_timing -setup -setup_margin 25
 utl::info FLW 994 [format "After setup repair: setup %.1f ps." [zts_slack setup]]
 
+# The routed layout of flow-11 read +1.0 ps of hold at worst on sign-off's
+# extraction. At a 20 ps margin this round added 4,671 hold buffers, and
+# routing them again cost 70 ps of setup, so hold is repaired to 5 ps.
 unset_case_analysis [get_ports scan_en]
-set hold_margin 20
+set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin
 
 # repair_timing leaves a few hold endpoints where a buffer at the driver
@@ -155,6 +174,7 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
 }
+foreach net $freed_inputs { dict set touched [$net getName] $net }
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
