@@ -325,19 +325,38 @@ foreach bterm [$block getBTerms] {
 }
 result pin_sides [expr {![llength $misplaced]}] [expr {[llength $misplaced] ? "[llength $misplaced] wrong, first [lrange $misplaced 0 3]" : "$checked pins on their interface edges"}]
 
-set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-set far {}
-foreach name {clk rst_n hclk hresetn} {
-    set bterm [$block findBTerm $name]
-    set boxes {}
-    if {$bterm ne "NULL"} {
-        foreach bpin [$bterm getBPins] { lappend boxes {*}[$bpin getBoxes] }
+# The core clock and reset sit at the south middle, the fabric clock and
+# reset beside the AHB pins on the north edge.
+proc pin_centre {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} { return "" }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] { return [expr {([$box xMin] + [$box xMax]) / 2}] }
     }
-    if {![llength $boxes]} { lappend far "$name (no pin)"; continue }
-    set box [lindex $boxes 0]
-    if {abs(([$box xMin] + [$box xMax]) / 2 - $middle) > 5 * $dbu} { lappend far $name }
+    return ""
 }
-result clock_pins [expr {![llength $far]}] [expr {[llength $far] ? "away from the middle: $far" : "clocks and resets within 5 um of the south middle"}]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set ahb_low ""
+set ahb_high ""
+foreach bterm [$block getBTerms] {
+    if {![string match ahb_* [$bterm getName]]} continue
+    set x [pin_centre [$bterm getName]]
+    if {$x eq ""} continue
+    if {$ahb_low eq "" || $x < $ahb_low} { set ahb_low $x }
+    if {$ahb_high eq "" || $x > $ahb_high} { set ahb_high $x }
+}
+set far {}
+foreach name {clk rst_n} {
+    set x [pin_centre $name]
+    if {$x eq ""} { lappend far "$name (no pin)"; continue }
+    if {abs($x - $middle) > 5 * $dbu} { lappend far $name }
+}
+foreach name {hclk hresetn} {
+    set x [pin_centre $name]
+    if {$x eq "" || $ahb_low eq ""} { lappend far "$name (no pin)"; continue }
+    if {$x < $ahb_low - 5 * $dbu || $x > $ahb_high + 5 * $dbu} { lappend far $name }
+}
+result clock_pins [expr {![llength $far]}] [expr {[llength $far] ? "away from their place: $far" : "clk and rst_n within 5 um of the south middle, hclk and hresetn within 5 um of the AHB pins"}]
 
 # ----------------------------------------------------------------------------
 # Reserved tracks

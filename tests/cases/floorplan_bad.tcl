@@ -48,4 +48,13 @@ foreach inst [$block getInsts] {
     break
 }
 
+# The fabric clock moved 20 um from the west end of the north edge
+set pin [lindex [[$block findBTerm hclk] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+odb::dbBox_destroy $box
+set x [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+odb::dbBox_create $pin $layer $x $y0 [expr {$x + $x1 - $x0}] $y1
+
 write_db $::env(ZTS_BAD)
