@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
     set status [$inst getPlacementStatus]
     if {$status in {PLACED FIRM}} {
         $inst setPlacementStatus LOCKED
-        lappend held [list $inst $status]
+        lappend held [list [$inst getName] $status]
     }
 }
 
@@ -143,17 +143,21 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 # Resized cells grow where they stand, so they are freed for legalization.
+# Cells are looked up by name, since removed cells' handles are reused.
 foreach entry $held {
-    lassign $entry inst status
-    if {[lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+    lassign $entry name status
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
         $inst setPlacementStatus PLACED
     }
 }
 source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
 foreach entry $held {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
+    lassign $entry name status
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus $status }
 }
 check_placement
 
