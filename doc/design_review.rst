@@ -137,21 +137,21 @@ R4-4   High     IR drop 2.33% on VDD and 2.35% on VSS at the     M5 every 2.56 u
 R4-5   Medium   110 M6.W.2 markers: the M6 landing of each       M8 straps of 0.672 um, so the landing is         flow-11, closed: no
                 M5-to-M8 via stack is 1.536 um tall; 15          0.60 um tall                                     marker of either rule
                 V7.M7.EN.1 markers
-R4-6   Medium   Scan-enable pins of tracker entry 10 at 337 ps   The ECO round repairs slew with ``scan_en``      flow-11, open: 8 pins
-                of slew against 320 ps                           free and a 10% margin                            on ``test_mode``, which
-                                                                                                                  is held constant too
+R4-6   Medium   Scan-enable pins of tracker entry 10 at 337 ps   The ECO round repairs slew with ``scan_en``      flow-12, closed; flow-11
+                of slew against 320 ps                           and ``test_mode`` free and a 10% margin          missed 8 ``test_mode``
+                                                                                                                  pins
 R4-7   Medium   Three hclk registers of the fabric reset         ``hclk`` and ``hresetn`` beside the AHB pins;    flow-11, closed: 42.5
                 synchronizer at 83.5 ps of clock slew, placed    one split buffer for each group of far           ps at TT
                 by their south-edge port                         registers
-R4-8   High     Setup -3.0 ps at SS after the ECO round, which   ECO setup margin of 25 ps                        flow-11, open: -45.2 ps
-                lost 14 ps when the repaired nets were routed                                                     after 4,671 ECO hold
-                again                                                                                             buffers (R4-9)
-R4-9   Medium   14,500 hold buffers added at the clock tree      RVT hold buffers (HB1xp67 to HB4xp67) and a      flow-11, open: 5,094 at
-                stage, 13,575 of them on scan shift hops         10 ps tree-stage margin                          the tree, but 4,671 more
-                                                                                                                  in the ECO round
+R4-8   High     Setup -3.0 ps at SS after the ECO round, which   ECO setup margin of 25 ps                        open: -45.2 ps (flow-11)
+                lost 14 ps when the repaired nets were routed                                                     and -56.8 ps (flow-12)
+                again
+R4-9   Medium   14,500 hold buffers added at the clock tree      RVT hold buffers (HB1xp67 to HB4xp67) and a      flow-11: 5,094 at the
+                stage, 13,575 of them on scan shift hops         10 ps tree-stage margin                          tree; flow-12: 43 in the
+                                                                                                                  ECO round, hold -0.28 ps
 R4-10  Low      Mutant 90 survives                               No port can show it (the verification plan,      mutant check, stands
                                                                  section 3.4); the design is unchanged
-R4-11  Low      57 clock leaf buffers drive nothing after the    None yet; the rule check names them              flow-11, open
-                leaf split, where every register of a leaf lay
+R4-11  Low      57 clock leaf buffers drive nothing after the    The ECO round removes clock buffers that drive   flow-12, closed
+                leaf split, where every register of a leaf lay   nothing
                 far from its driver
 ====== ======== ================================================ ================================================ ==========================

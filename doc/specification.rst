@@ -935,7 +935,7 @@ and the port registers within 20 ps of it. The constraints are then read
 again with the tree built, and setup and hold are repaired with a hold
 margin of 10 ps, using the RVT hold buffers (HB1xp67 to HB4xp67). The ECO
 round on the routed layout splits and balances the leaves once more on
-sign-off's extraction, ahead of its hold repair at 20 ps.
+sign-off's extraction, ahead of its hold repair at 5 ps.
 
 Trunks, from the root to the last buffer or gate ahead of the registers,
 route on M6 and M7, and leaf nets on any signal layer. Global routing does

@@ -58,9 +58,9 @@ The round read sign-off's extraction of the routed layout (setup -44.4 ps,
 hold +1.0 ps), split 2 leaves with 5 buffers, delayed 16 leaf nets, repaired
 slew on 12 nets with ``scan_en`` free and setup to +25.2 ps. Hold repair at
 its 20 ps margin then added 4,671 hold buffers, since the tree stage now
-repairs to 10 ps only. Their legalization and the routing of 9,498 nets
-again cost 70 ps of setup, and the round's detailed routing converged to 0
-violations without a retry.
+repairs to 10 ps only. After the routing of 9,498 nets again, setup was
+70 ps below the round's own reading, and the round's detailed routing
+converged to 0 violations without a retry.
 
 .. code-block:: text
 
@@ -70,9 +70,9 @@ violations without a retry.
     [INFO FLW-0985] Moved 55 trunk guides below M6 up to M6 and M7 on 11 nets.
 
 Lowering the tree stage's hold margin moved the hold buffers from before
-routing into the ECO round, which is the wrong place for them. The next
-run should repair hold to the full margin before routing, with the HB cells,
-and leave the ECO round only the few that extraction adds.
+routing into the ECO round. The setup loss was first put down to them, but
+run flow-12, which added 43 hold buffers and routed 348 nets again, lost
+more on the same path (flow-12.rst), so they were not its cause.
 
 4 Sign-off
 ==========

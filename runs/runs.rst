@@ -43,6 +43,7 @@ flow-11  089d7be   cts          +0.3     0          -1.6    \-       \-    80460
 flow-11  089d7be   groute       \-       \-         \-      0        \-    80762  59.0 %
 flow-11  089d7be   route        -44.4    \-         +1.0    0        0     \-     \-
 flow-11  089d7be   final        -45.2    -123       +0.8    0        0     85474  60.7 %
+flow-12  7812fc4   final        -56.8    -155       -0.3    0        0     80791  58.9 %
 ======== ========= ============ ======== ========== ======= ======== ===== ====== =======
 
 Runs flow-01 to flow-03 used RTL from the working tree on top of commit
@@ -86,3 +87,7 @@ Run flow-11 is the release run of release 1.0: ``make signoff`` from a
 clean clone, whose flow files are those of commit 089d7be (flow-11.rst). Its
 route and final rows give sign-off's timing of the routed database before
 the ECO round and of the final one.
+
+Run flow-12 made the ECO round and the stages after it again on flow-11's
+routed database, from commit 7812fc4, whose files for the earlier stages
+are those of 089d7be (flow-12.rst).

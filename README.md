@@ -54,16 +54,24 @@ typical-only views and is an estimate.
 The sign-off run gave SIGNOFF FAIL with 23 checks passed. Its `clocks`,
 `ir` and `drc` checks failed only on rows of `signoff/pending` that no
 longer matched a miss, which were then removed. `slack` and `electrical`
-stay open. Each open item stands with its figure and cause in
-`signoff/pending`:
+stay open:
 
 - Setup at SS, -45.2 ps on 8 clock-gate enables of the tracker. The ECO
-  round reached +25.2 ps, then its hold repair added 4,671 hold buffers,
-  whose routing lost 70 ps.
+  round read +25.2 ps after its repair, and the routing of the changed nets
+  lost the rest.
 - Slew on the `test_mode` net (26 loads, no buffer), which every mode holds
-  constant, so no repair step sees it.
-- Clock trunks, core skew and port-register spread at SS, and 57 clock
-  buffers left without loads by the leaf split.
+  constant, so no repair step saw it.
+- In the project's checks: clock trunks, core skew and port-register spread
+  at SS, and 57 clock buffers left without loads by the leaf split.
+
+Run flow-12 then made the ECO round again on the release's routed layout,
+with `test_mode` freed for slew repair, the unloaded buffers removed and
+hold repaired to 5 ps instead of 20 ps (commit 7812fc4, whose earlier
+stages are those of the release). The slew misses and unloaded buffers
+are gone, but setup read -56.8 ps on the same path and two port paths
+missed hold by 0.28 ps, so the release stays flow-11. `signoff/pending`
+holds the misses of flow-12, which `make signoff` on the current commit
+rebuilds, with their causes (`runs/flow-12.rst`).
 
 The RTL is frozen at commit c1ec103 (the Casablanca-ZTS specification,
 section 12). The runs that made the figures are in `runs/`, with the
