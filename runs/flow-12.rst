@@ -57,5 +57,10 @@ those nets before it trusts its own slack.
 Hold repair to 5 ps left two port paths from ``dt_token_ready`` 0.28 ps
 short at FF after routing, so 5 ps is too little there.
 
+Sign-off, run with the pending rows of flow-11, gave SIGNOFF FAIL with 26
+checks passed: ``slack`` failed on setup and on the new hold miss, and
+``electrical`` only on its slew row, which no longer matched a miss.
+IR drop, DRC, routing, LVS, clocks and the mutants passed.
+
 The release stays flow-11. This run shows the state of the flow at
 7812fc4; its misses are the rows of ``signoff/pending``.
