@@ -107,15 +107,20 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Routing the changed nets again cost 14 ps of setup in flow-08, so setup
-# is repaired with a margin over that.
-repair_timing -setup -setup_margin 25
+# is repaired with a margin over that. Only sizes and threshold voltages
+# change: a buffer, a clone or a pin swap makes or rewires nets that the
+# sign-off extraction read above does not cover, and the timer then sees
+# them without wires. In flow-12 one clone and twelve pin swaps read +25 ps
+# here and -57 ps at sign-off.
+repair_timing -setup -setup_margin 25 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 utl::info FLW 994 [format "After setup repair: setup %.1f ps." [zts_slack setup]]
 
 # The routed layout of flow-11 read +1.0 ps of hold at worst on sign-off's
 # extraction. At a 20 ps margin this round added 4,671 hold buffers, and
-# routing them again cost 70 ps of setup, so hold is repaired to 5 ps.
+# routing them again cost 70 ps of setup; at 5 ps, two port paths ended
+# 0.28 ps short at FF once routed (flow-12), so hold is repaired to 10 ps.
 unset_case_analysis [get_ports scan_en]
-set hold_margin 5
+set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
 
 # repair_timing leaves a few hold endpoints where a buffer at the driver
@@ -141,6 +146,12 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     utl::info FLW 992 "Hold round $round: $count buffers ahead of register pins."
 }
+
+# Setup is read in function mode again, with scan_en held, since the
+# enables of the clock gates are timed at the core period only there.
+set hold_after [zts_slack hold]
+set_case_analysis 0 [get_ports scan_en]
+utl::info FLW 995 [format "After hold repair: setup %.1f ps, hold %.1f ps." [zts_slack setup] $hold_after]
 
 # Resized cells grow where they stand, so they are freed for legalization.
 # Cells are looked up by name, since removed cells' handles are reused.

@@ -19,8 +19,18 @@ switch $parasitics {
         estimate_parasitics -global_routing
     }
     extracted {
+        # The extraction reaches the timer only through a SPEF file: read
+        # straight after extract_parasitics, every net timed without wires
+        # (flow-12's final report read +99 ps where sign-off read -57 ps).
+        foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+            [[ord::get_db_tech] findLayer $via] setResistance $ohms
+        }
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+        set spef [file rootname $::env(ZTS_DB)]_report.spef
+        write_spef $spef
+        read_spef $spef
+        file delete $spef
     }
 }
 

@@ -131,7 +131,7 @@ eco: route
 	    DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    $(OPENROAD_BATCH) -log $(FLOW_BUILD)/eco.log flow/eco.tcl > $(FLOW_BUILD)/eco.out 2>&1 && \
 	    cp $(FLOW_BUILD)/eco.odb $(FLOW_RESULTS)/5_route.odb)
-	@grep -E 'FLW-099[0-3]' $(FLOW_BUILD)/eco.log
+	@grep -E 'FLW-099[0-5]' $(FLOW_BUILD)/eco.log
 
 finish: eco
 	$(call flow_stage,finish,$(FLOW_FINISH_INPUTS),eco,$(FLOW_BUILD)/final.gds, \
@@ -175,7 +175,7 @@ ci-flow: place early check-floorplan check-floorplan-fails
 
 FLOW_SCAN := $(FLOW_BUILD)/scan
 
-.PHONY: scan-shift scan-shift-fails check-rules check-rules-fails check-clocks \
+.PHONY: scan-shift scan-shift-fails check-rules check-rules-fails final-parasitics check-clocks \
 	check-clocks-fails check-size check-size-fails flow-checks flow-checks-fails signoff images placed-image
 
 scan-shift: finish
@@ -213,12 +213,26 @@ check-rules: finish
 check-size: finish
 	@$(call flow_check,size,$(FLOW_BUILD)/final.odb,size,)
 
+# The sign-off extraction of the final database, which the clock check reads.
+# It is made again when the database's content changes.
+FLOW_FINAL_SIGNOFF := $(FLOW_BUILD)/final-signoff
+
+final-parasitics: finish
+	@hash=$$(sha256sum $(FLOW_BUILD)/final.odb | cut -c1-16); \
+	if [ -f $(FLOW_FINAL_SIGNOFF)/parasitics/FF.spef ] && [ "$$(cat $(FLOW_FINAL_SIGNOFF).hash 2>/dev/null)" = "$$hash" ]; then \
+	    echo "final-parasitics: database unchanged, kept $(FLOW_FINAL_SIGNOFF)"; exit 0; fi; \
+	rm -f $(FLOW_FINAL_SIGNOFF).hash; \
+	signoff run signoff/zts.toml --only parasitics --out $(FLOW_FINAL_SIGNOFF) -j $(FLOW_THREADS) \
+	    > $(FLOW_FINAL_SIGNOFF).log 2>&1 || { tail -3 $(FLOW_FINAL_SIGNOFF).log; exit 1; }; \
+	echo $$hash > $(FLOW_FINAL_SIGNOFF).hash
+
 # Skew is read in function mode at each corner, side by side. In shift mode
 # OpenSTA passes no edge through a clock gate whose test enable is held at 1,
 # so gated registers have no arrival there.
-check-clocks: finish
+check-clocks: final-parasitics
 	@mkdir -p $(FLOW_CHECKS); status=0; for corner in slow typical fast; do for mode in func; do \
-	    ( $(call flow_check,clocks,$(FLOW_BUILD)/final.odb,clocks_$${corner}_$${mode},ZTS_CORNER=$$corner ZTS_MODE=$$mode) ) \
+	    spef=$(FLOW_FINAL_SIGNOFF)/parasitics/$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac).spef; \
+	    ( $(call flow_check,clocks,$(FLOW_BUILD)/final.odb,clocks_$${corner}_$${mode},ZTS_CORNER=$$corner ZTS_MODE=$$mode ZTS_SPEF=$$spef) ) \
 	        > $(FLOW_CHECKS)/clocks_$${corner}_$${mode}.out 2>&1 & \
 	done; done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
@@ -243,8 +257,8 @@ check-rules-fails: finish
 check-size-fails: finish
 	$(call flow_check_fails,size,size_bad.tcl,slvt_share,)
 
-check-clocks-fails: finish
-	$(call flow_check_fails,clocks,clocks_bad.tcl,core_skew,ZTS_CORNER=slow ZTS_MODE=func)
+check-clocks-fails: final-parasitics
+	$(call flow_check_fails,clocks,clocks_bad.tcl,core_skew parasitics,ZTS_CORNER=slow ZTS_MODE=func ZTS_SPEF=$(FLOW_FINAL_SIGNOFF)/parasitics/SS.spef)
 
 flow-checks: scan-shift check-rules check-clocks check-size
 

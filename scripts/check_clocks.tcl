@@ -2,10 +2,14 @@
 # check_clocks.tcl - clock skew, port registers and clock slew of zts
 # ----------------------------------------------------------------------------
 
-# Usage: ZTS_DB=final.odb ZTS_CORNER=slow|typical|fast ZTS_MODE=func|shift
-#        openroad -exit scripts/check_clocks.tcl
-# One corner and one mode a session, on extracted parasitics. Exits 1 on any
-# failed or unrunnable item.
+# Usage: ZTS_DB=final.odb ZTS_SPEF=CORNER.spef ZTS_CORNER=slow|typical|fast
+#        ZTS_MODE=func|shift openroad -exit scripts/check_clocks.tcl
+# One corner and one mode a session, on the sign-off extraction of the
+# database (signoff run --only parasitics), the parasitics that sign-off
+# times with. OpenROAD's own extraction read clock arrivals about 90 ps
+# earlier and setup 157 ps better on the layout of flow-12, so skew read
+# there was not the skew that sign-off sees. Exits 1 on any failed or
+# unrunnable item.
 
 set core_skew_ps     80.0
 set port_spread_ps   25.0
@@ -20,7 +24,7 @@ proc result {name ok detail} {
 }
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-foreach name {ZTS_DB ZTS_CORNER ZTS_MODE} {
+foreach name {ZTS_DB ZTS_SPEF ZTS_CORNER ZTS_MODE} {
     if {![info exists ::env($name)]} {
         puts "FAIL  setup            $name is not set"
         exit 1
@@ -48,13 +52,46 @@ foreach name {fakeram7_128x64 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x6
 read_db $::env(ZTS_DB)
 set ::clock_tree_built 1
 read_sdc $sdc
-source $platform/setRC.tcl
-# Via resistance as the platform estimates it, since the technology gives none
-foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $via] setResistance $ohms
+if {![file readable $::env(ZTS_SPEF)]} {
+    puts "FAIL  setup            no parasitics file $::env(ZTS_SPEF)"
+    exit 1
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $::env(ZTS_SPEF)
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+read_spef $spef
+sta::set_path_divider /
+
+# Every driver with a load carries the file's parasitics, or the figures
+# below are not sign-off's. Drivers without loads (unread inputs, unused
+# memory outputs, the tree builder's dummy loads) have no wire to annotate.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set section ""
+set loaded {}
+set unread_lines 0
+foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line]} { set section full; continue }
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line]} { set section partial; continue }
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {$section eq ""} { incr unread_lines; continue }
+    set object [expr {[string first / $name] >= 0 ? [get_pins -quiet $name] : [get_ports -quiet $name]}]
+    if {![llength $object]} {
+        puts "FAIL  parasitics       driver $name of the annotation report not found"
+        exit 1
+    }
+    set net [expr {[string first / $name] >= 0 ? [get_nets -quiet -of_objects $object] : [get_nets -quiet $name]}]
+    if {![llength $net]} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+        lappend loaded "$section $name"
+    }
+}
+if {$section eq "" || $unread_lines} {
+    puts "FAIL  parasitics       unreadable annotation report"
+    exit 1
+}
+result parasitics [expr {![llength $loaded]}] \
+    "[llength $loaded] drivers with loads lack parasitics in [file tail $spef][expr {[llength $loaded] ? ", first [lindex $loaded 0]" : ""}]"
 
 # Slack of the corner and mode, for the run records
 puts [format "setup_wns %.1f ps, setup_tns %.1f ps, hold_wns %.1f ps" [sta::worst_slack -max] \

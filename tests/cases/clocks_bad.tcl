@@ -4,7 +4,9 @@
 
 # Usage: ZTS_DB=final.odb ZTS_BAD=bad.odb openroad -exit tests/cases/clocks_bad.tcl
 # The clock check must fail on core_skew for the database this writes. Eight
-# buffers are put between the first leaf buffer of clk and its flops.
+# buffers are put between the first leaf buffer of clk and its flops. The
+# check reads the sign-off extraction of the good database, which has no
+# parasitics for the new nets, so it must fail on parasitics too.
 
 read_db $::env(ZTS_DB)
 set db [ord::get_db]
