@@ -2,10 +2,20 @@
 # eco.tcl - timing repair round on the routed zts database
 # ----------------------------------------------------------------------------
 
-# Usage: ZTS_DB=routed.odb ZTS_ECO_DB=eco.odb openroad -exit flow/eco.tcl
+# Usage: ZTS_DB=routed.odb ZTS_ECO_DB=eco.odb ZTS_ECO_ROUND=1|2
+#        openroad -exit flow/eco.tcl
 # Only new and resized cells move, and only their nets are routed again.
+# The second round runs on the first round's routed result with its own
+# sign-off extraction. The buffers of the first round's slew and hold
+# repairs drive nets that the extraction it read did not cover, so their
+# delay is known only once routed: in flow-13 one such net cost 49 ps.
+# The second round repairs by sizing on the routed truth, and leaves the
+# clock tree alone.
 
 source [file join [file dirname [info script]] setup.tcl]
+
+set eco_round [expr {[info exists ::env(ZTS_ECO_ROUND)] ? $::env(ZTS_ECO_ROUND) : 1}]
+if {$eco_round ni {1 2}} { utl::error FLW 984 "ZTS_ECO_ROUND must be 1 or 2, not $eco_round." }
 
 zts_read_corners
 read_db $::env(ZTS_DB)
@@ -95,8 +105,10 @@ utl::info FLW 987 "Removed [llength $freed_inputs] clock buffers that drive noth
 # 80 ps skew limit move: at 55 ps on the flow-08 layout, 1,322 leaf nets
 # would have been routed again.
 source [file join [file dirname [info script]] clock_leaves.tcl]
-zts_split_slow_leaves 55.0 12.0 1 eco_clock_split {}
-zts_balance_leaves 70.0 20.0 20.0 1 eco_clock_balance {}
+if {$eco_round == 1} {
+    zts_split_slow_leaves 55.0 12.0 1 eco_clock_split {}
+    zts_balance_leaves 70.0 20.0 20.0 1 eco_clock_balance {}
+}
 
 # Slew and capacitance are repaired with scan_en and test_mode free, since
 # a net held constant by case analysis carries no slew. test_mode, held in
@@ -141,7 +153,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set count 0
     dict for {name pin} $pins {
         insert_buffer -buffer_cell $hold_cell -load_pins $pin \
-            -buffer_name eco_hold_${round}_$count -net_name eco_hold_net_${round}_$count
+            -buffer_name eco${eco_round}_hold_${round}_$count -net_name eco${eco_round}_hold_net_${round}_$count
         incr count
     }
     utl::info FLW 992 "Hold round $round: $count buffers ahead of register pins."

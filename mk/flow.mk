@@ -66,7 +66,7 @@ FLOW_SUMMARY = ^(stage|cells|flops|scan_flops|cell_area|macro|core|utilization|v
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts groute route eco finish early check-floorplan check-floorplan-fails ci-flow flow-clean
+.PHONY: synth floorplan place cts groute route eco eco2 finish early check-floorplan check-floorplan-fails ci-flow flow-clean
 
 synth:
 	$(call flow_stage,synth,$(FLOW_SYNTH_INPUTS),,$(FLOW_BUILD)/synth.v, \
@@ -116,26 +116,34 @@ route: groute
 # that fill, the final report and the GDS follow from it.
 FLOW_FILL = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
-# The repair reads the sign-off extraction of the routed database.
-FLOW_ROUTED_SIGNOFF := $(FLOW_BUILD)/routed-signoff
+
+# $(1) round, $(2) database it reads, $(3) database it writes: the sign-off
+# extraction of the database, then the repair round on it.
+define flow_eco
+	sed -e 's|build/flow/final.odb|$(2)|' signoff/zts.toml > $(FLOW_BUILD)/eco$(1)-input.toml && \
+	signoff run $(FLOW_BUILD)/eco$(1)-input.toml --only parasitics --out $(FLOW_BUILD)/eco$(1)-signoff -j $(FLOW_THREADS) \
+	    > $(FLOW_BUILD)/eco$(1)-signoff.log 2>&1 && \
+	ZTS_SPEF_DIR=$(FLOW_BUILD)/eco$(1)-signoff/parasitics ZTS_ECO_ROUND=$(1) \
+	ZTS_DB=$(2) ZTS_ECO_DB=$(3) ZTS_ROOT=$(CURDIR) \
+	ZTS_ECO_DRC=$(basename $(3))_drc.rpt \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 FILL_CELLS="$(FLOW_FILL)" \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	$(OPENROAD_BATCH) -log $(basename $(3)).log flow/eco.tcl > $(basename $(3)).out 2>&1
+endef
 
 eco: route
 	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),route,$(FLOW_BUILD)/eco.odb, \
-	    sed -e 's|build/flow/final.odb|build/flow/routed.odb|' signoff/zts.toml > $(FLOW_BUILD)/routed.toml && \
-	    signoff run $(FLOW_BUILD)/routed.toml --only parasitics --out $(FLOW_ROUTED_SIGNOFF) -j $(FLOW_THREADS) \
-	        > $(FLOW_BUILD)/routed-signoff.log 2>&1 && \
-	    ZTS_SPEF_DIR=$(FLOW_ROUTED_SIGNOFF)/parasitics \
-	    ZTS_DB=$(FLOW_BUILD)/routed.odb ZTS_ECO_DB=$(FLOW_BUILD)/eco.odb ZTS_ROOT=$(CURDIR) \
-	    ZTS_ECO_DRC=$(FLOW_BUILD)/eco_drc.rpt \
-	    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 FILL_CELLS="$(FLOW_FILL)" \
-	    DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	    $(OPENROAD_BATCH) -log $(FLOW_BUILD)/eco.log flow/eco.tcl > $(FLOW_BUILD)/eco.out 2>&1 && \
-	    cp $(FLOW_BUILD)/eco.odb $(FLOW_RESULTS)/5_route.odb)
+	    $(call flow_eco,1,$(FLOW_BUILD)/routed.odb,$(FLOW_BUILD)/eco.odb))
 	@grep -E 'FLW-099[0-5]' $(FLOW_BUILD)/eco.log
 
-finish: eco
-	$(call flow_stage,finish,$(FLOW_FINISH_INPUTS),eco,$(FLOW_BUILD)/final.gds, \
-	    cp $(FLOW_BUILD)/eco.odb $(FLOW_RESULTS)/5_route.odb && \
+eco2: eco
+	$(call flow_stage,eco2,$(FLOW_ECO_INPUTS),eco,$(FLOW_BUILD)/eco2.odb, \
+	    $(call flow_eco,2,$(FLOW_BUILD)/eco.odb,$(FLOW_BUILD)/eco2.odb))
+	@grep -E 'FLW-099[0-5]' $(FLOW_BUILD)/eco2.log
+
+finish: eco2
+	$(call flow_stage,finish,$(FLOW_FINISH_INPUTS),eco2,$(FLOW_BUILD)/final.gds, \
+	    cp $(FLOW_BUILD)/eco2.odb $(FLOW_RESULTS)/5_route.odb && \
 	    $(ORFS) do-finish do-gds && \
 	    cp $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb && \
 	    cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds && \
