@@ -130,9 +130,13 @@ utl::info FLW 994 [format "After setup repair: setup %.1f ps." [zts_slack setup]
 # The routed layout of flow-11 read +1.0 ps of hold at worst on sign-off's
 # extraction. At a 20 ps margin this round added 4,671 hold buffers, and
 # routing them again cost 70 ps of setup; at 5 ps, two port paths ended
-# 0.28 ps short at FF once routed (flow-12), so hold is repaired to 10 ps.
+# 0.28 ps short at FF once routed (flow-12), so the first round repairs hold
+# to 10 ps. The second round repairs only what misses: in flow-13, raising
+# +5.6 ps of hold to 10 ps there took 28 ps of setup, since with scan_en
+# free the shift paths to scan-enable pins already miss setup at the core
+# period and the repair then guards setup no better than that.
 unset_case_analysis [get_ports scan_en]
-set hold_margin 10
+set hold_margin [expr {$eco_round == 1 ? 10 : 0}]
 repair_timing -hold -hold_margin $hold_margin
 
 # repair_timing leaves a few hold endpoints where a buffer at the driver
