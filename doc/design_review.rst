@@ -126,12 +126,13 @@ ID     Severity Failing case                                     Fix            
 R4-1   Medium   The flops of banks 0 and 1 sit about 80 um east  Columns swapped at placement (flow-09); bank     flow-09, not kept; the
                 of their macros, and the one setup miss runs     paths to the hazard unit and the tracker lost    miss is R4-8
                 from bank 1 to the hazard unit                   19 to 70 ps, so the columns stay
-R4-2   High     4,548 shapes of 441 clock trunk nets lie below   V6 cuts counted as trunk metal; trunk guides     flow-11, open: 4,845
-                M6 (3,120 once the V6 cuts between M6 and M7     below M6 moved to M6 and M7 after global         shapes of router jogs,
-                are counted as trunk metal)                      routing                                          longest run 9.6 um
-R4-3   High     Core skew 110.2 ps at SS and port registers      Split leaves fed from the net above the leaf;    flow-11, open at SS:
-                28.6 ps from their mean; the leaf-split buffers  balance after the leaf repairs and again in the  87.9 and 27.4 ps; TT
-                add a stage                                      ECO round                                        and FF pass
+R4-2   High     4,548 shapes of 441 clock trunk nets lie below   V6 cuts counted as trunk metal; trunk guides     flow-13, open: 5,480
+                M6 (3,120 once the V6 cuts between M6 and M7     below M6 moved to M6 and M7 after global         shapes of router jogs
+                are counted as trunk metal)                      routing and in the ECO round                     on 219 nets
+R4-3   High     Core skew 110.2 ps at SS and port registers      Split leaves fed from the net above the leaf;    flow-13, closed: 72.8,
+                28.6 ps from their mean; the leaf-split buffers  balance after the leaf repairs and again in the  58.5 and 51.5 ps; port
+                add a stage                                      ECO round; the check reads sign-off's            registers within 11.6
+                                                                 extraction (it had timed without wires)          ps
 R4-4   High     IR drop 2.33% on VDD and 2.35% on VSS at the     M5 every 2.56 um, M8 in every M6 gap, M9 at      flow-11, closed: 0.84%
                 payload macro                                    10.88 um with 19 pins a supply                   and 0.76%
 R4-5   Medium   110 M6.W.2 markers: the M6 landing of each       M8 straps of 0.672 um, so the landing is         flow-11, closed: no
@@ -143,12 +144,12 @@ R4-6   Medium   Scan-enable pins of tracker entry 10 at 337 ps   The ECO round r
 R4-7   Medium   Three hclk registers of the fabric reset         ``hclk`` and ``hresetn`` beside the AHB pins;    flow-11, closed: 42.5
                 synchronizer at 83.5 ps of clock slew, placed    one split buffer for each group of far           ps at TT
                 by their south-edge port                         registers
-R4-8   High     Setup -3.0 ps at SS after the ECO round, which   ECO setup margin of 25 ps                        open: -45.2 ps (flow-11)
-                lost 14 ps when the repaired nets were routed                                                     and -56.8 ps (flow-12)
-                again
-R4-9   Medium   14,500 hold buffers added at the clock tree      RVT hold buffers (HB1xp67 to HB4xp67) and a      flow-11: 5,094 at the
-                stage, 13,575 of them on scan shift hops         10 ps tree-stage margin                          tree; flow-12: 43 in the
-                                                                                                                  ECO round, hold -0.28 ps
+R4-8   High     Setup -3.0 ps at SS after the ECO round, which   ECO setup repair by sizing only, margin 25 ps;   flow-13, closed: +7.9
+                lost 14 ps when the repaired nets were routed    a second round on the first round's routed       ps at SS
+                again                                            result
+R4-9   Medium   14,500 hold buffers added at the clock tree      RVT hold buffers (HB1xp67 to HB4xp67) and a      flow-13: 5,094 at the
+                stage, 13,575 of them on scan shift hops         10 ps tree-stage margin; ECO hold repair to 10   tree, hold at FF +0.12 ps
+                                                                 ps in the first round                            
 R4-10  Low      Mutant 90 survives                               No port can show it (the verification plan,      mutant check, stands
                                                                  section 3.4); the design is unchanged
 R4-11  Low      57 clock leaf buffers drive nothing after the    The ECO round removes clock buffers that drive   flow-12, closed

@@ -99,7 +99,7 @@ the edges given below.
 
 The pins are placed by interface, as the table shows. Positions are the
 span of the pin centres along the edge, measured from the origin in the
-release run flow-11.
+release run flow-13.
 
 ============= ============================================== ===== ========================
 Edge          Ports                                          Layer Span along the edge (um)
@@ -158,17 +158,18 @@ register's arrival over the mean.
 ========= ====== ========================= ======================
 Clock     Corner Mean arrival (ps)         Latest over mean (ps)
 ========= ====== ========================= ======================
-``clk``   SS     352.2                     43.1
-``clk``   TT     255.8                     35.9
-``clk``   FF     201.3                     32.6
-``hclk``  SS     86.2                      9.4
-``hclk``  TT     62.8                      8.5
-``hclk``  FF     50.0                      8.2
+``clk``   SS     351.6                     43.2
+``clk``   TT     255.4                     36.0
+``clk``   FF     201.0                     32.7
+``hclk``  SS     86.2                      10.0
+``hclk``  TT     62.7                      9.0
+``hclk``  FF     50.0                      8.8
 ========= ====== ========================= ======================
 
-Within the core domain the register arrivals spread over 87.9 ps at SS,
-67.2 ps at TT and 55.0 ps at FF (``make check-clocks`` on the flow's own
-extraction), against a limit of 80 ps that SS still misses.
+Within the core domain the register arrivals spread over 72.8 ps at SS,
+58.5 ps at TT and 51.5 ps at FF (``make check-clocks`` on sign-off's
+extraction), against a limit of 80 ps, and the registers of the ``rast_``,
+``dt_`` and ``l2_`` ports lie within 11.6 ps of their mean at SS.
 
 4.6 Timing at the ports
 -----------------------
@@ -218,14 +219,14 @@ release run.
 =================================== =================================================== ===================
 File                                Contents                                            Size (bytes)
 =================================== =================================================== ===================
-``zts.gds``                         Layout with fill, the platform's layer map          128,571,662
+``zts.gds``                         Layout with fill, the platform's layer map          125,987,468
 ``zts.lef``                         Abstract: outline, pins, supply pins, obstructions  95,942
 ``zts_SS.lib``, ``_TT``, ``_FF``    Timing models in function mode, one a corner        about 280,000 each
-``zts.v``                           Netlist of the final layout                         14,810,727
-``zts.pg.v``                        Netlist with supply connections                     19,864,059
-``zts_SS.spef``, ``_TT``, ``_FF``   Sign-off's extraction of the final layout           158,092,504 each
+``zts.v``                           Netlist of the final layout                         14,460,287
+``zts.pg.v``                        Netlist with supply connections                     19,392,491
+``zts_SS.spef``, ``_TT``, ``_FF``   Sign-off's extraction of the final layout           154,305,849 each
 ``zts_func.sdc``, ``zts_shift.sdc`` Constraints of each mode, as sign-off reads them    5,426 and 5,394
-``zts_rules.rpt``                   Rule check of the final layout                      371
+``zts_rules.rpt``                   Rule check of the final layout                      281
 ``MANIFEST.txt``, ``README.txt``    File list with sizes and SHA-256, notes             \-
 =================================== =================================================== ===================
 

@@ -933,9 +933,12 @@ that they keep the leaf's depth. A balance step then delays early leaf nets
 by a buffer, until every ``clk`` register lies within 55 ps of the latest
 and the port registers within 20 ps of it. The constraints are then read
 again with the tree built, and setup and hold are repaired with a hold
-margin of 10 ps, using the RVT hold buffers (HB1xp67 to HB4xp67). The ECO
-round on the routed layout splits and balances the leaves once more on
-sign-off's extraction, ahead of its hold repair at 5 ps.
+margin of 10 ps, using the RVT hold buffers (HB1xp67 to HB4xp67). The first
+ECO round on the routed layout splits and balances the leaves once more on
+sign-off's extraction, repairs setup by sizing only and hold to 10 ps; the
+second round, on sign-off's extraction of the first round's routed result,
+repairs setup by sizing and hold only where it misses, and leaves the tree
+alone. Skew is measured on sign-off's extraction of the final layout.
 
 Trunks, from the root to the last buffer or gate ahead of the registers,
 route on M6 and M7, and leaf nets on any signal layer. Global routing does
@@ -1018,5 +1021,5 @@ called for no change to the RTL: its timing misses were closed in the
 layout, and its crossing and structure findings were reserved port fields
 and the register handshake, listed in the sign-off configuration. A later
 change to the RTL needs a reason from a report, a review finding or a
-failing test, and is recorded here with it. The release run flow-11
-(release 1.0) was made on the same RTL.
+failing test, and is recorded here with it. The release runs flow-11
+(release 1.0) and flow-13 (release 1.1) were made on the same RTL.

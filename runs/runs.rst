@@ -44,6 +44,10 @@ flow-11  089d7be   groute       \-       \-         \-      0        \-    80762
 flow-11  089d7be   route        -44.4    \-         +1.0    0        0     \-     \-
 flow-11  089d7be   final        -45.2    -123       +0.8    0        0     85474  60.7 %
 flow-12  7812fc4   final        -56.8    -155       -0.3    0        0     80791  58.9 %
+flow-13  1b3c565   cts          +0.3     0          -1.6    \-       \-    80460  58.9 %
+flow-13  1b3c565   route        -44.4    \-         +1.0    0        0     \-     \-
+flow-13  1b3c565   eco          -22.0    -22        +5.6    0        0     80946  59.0 %
+flow-13  ea7d69c   final        +7.9     0          +0.1    0        0     80950  59.0 %
 ======== ========= ============ ======== ========== ======= ======== ===== ====== =======
 
 Runs flow-01 to flow-03 used RTL from the working tree on top of commit
@@ -91,3 +95,13 @@ the ECO round and of the final one.
 Run flow-12 made the ECO round and the stages after it again on flow-11's
 routed database, from commit 7812fc4, whose files for the earlier stages
 are those of 089d7be (flow-12.rst).
+
+Run flow-13 is the release run of release 1.1: ``make signoff`` from a
+clean clone of 1b3c565, continued from ea7d69c after the first ECO pass,
+whose stages up to routing gave flow-11's databases again (flow-13.rst).
+Its route row is sign-off's extraction of the routed database as the first
+ECO round read it, its eco row the final layout of the first pass (one ECO
+round), and its final row the release's layout after the second round, on
+sign-off's extraction. The trial of clock gates at the leaves, judged on
+flow-11's placed database before the run and not carried, is in the same
+record.

@@ -9,23 +9,25 @@ to the depth test in coverage order. It is one flat block in ASAP7 with 13
 SRAM macros, clocked at 875 MHz (`clk`) with a 400 MHz AHB-Lite port
 (`hclk`).
 
-This is release 1.0 of the block, made by run flow-11 (`make signoff` on a
-clean clone; its flow files are those of commit 089d7be). The block is
-**not signed off**: sign-off's setup and slew checks and three of the
-project's own checks are still open, as listed below. Every view of the
-hand-off is built and read back.
+This is release 1.1 of the block, made by run flow-13 (`make signoff` on a
+clean clone; its flow files are those of commit ea7d69c). `signoff run` gives
+**SIGNOFF PASS** with 28 checks passed. One rule of the product, clock
+trunks on M6 and M7 only, is still broken (5,480 shapes of router jogs
+below M6), as listed below, so the project's own rule check fails.
+Every view of the hand-off is built and read back. Release 1.0 (run flow-11)
+is superseded.
 
-![Routed layout of release 1.0](doc/images/zts_routed.png)
+![Routed layout of release 1.1](doc/images/zts_routed.png)
 
-The picture is the routed layout of run flow-11 (made by `make images`).
+The picture is the routed layout of run flow-13 (made by `make images`).
 The placed design of the same run, with the flops coloured by unit, is
 `doc/images/zts_placed.png`.
 
 ## Targets and results
 
-The table gives each target against the figure of release run flow-11,
-unless another run is named. Timing through the macros rests on their
-typical-only views and is an estimate.
+The table gives each target against the figure of release run flow-13.
+Timing through the macros rests on their typical-only views and is an
+estimate.
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
@@ -34,48 +36,51 @@ typical-only views and is an estimate.
 | Miss sectors per cycle per 64 entries | at least 0.625 | 0.627 (0.4703 at 48 entries) | bench `test=workload` in the sign-off run |
 | Tracker entries | 48 to 96 | 48 | RTL parameter |
 | Coverage | 90% of lines and branches | lines 99.5%, branches 99.4% | `signoff run` |
-| Setup, 875 MHz, 5% OCV, func | WNS at least 0 at every corner | **-45.2 ps at SS** (8 endpoints), +121 ps at TT, +179 ps at FF | `signoff run` |
-| Setup, scan shift | WNS at least 0 | +487 ps at SS | `signoff run` |
-| Hold, func and shift | at least 0 at every corner | +29 ps at SS, +18 ps at TT, +0.8 ps at FF | `signoff run` |
-| Slew, capacitance, fanout | within Liberty | **8 pins over 320 ps** (the `test_mode` net) | `signoff run` |
-| Clock-pin slew | at most 60 ps at TT | 42.5 ps | `signoff run` |
-| Skew in the core domain | at most 80 ps at each corner | **87.9 ps at SS**, 67.2 ps at TT, 55.0 ps at FF | `make check-clocks` |
-| Port registers | within 25 ps of their mean | **27.4 ps at SS**, 20.6 ps at TT, 16.6 ps at FF | `make check-clocks` |
-| Placed instances | about 50,000 (plan) | 85,474 | `signoff run` |
+| Setup, 875 MHz, 5% OCV, func | WNS at least 0 at every corner | +7.9 ps at SS, +157 ps at TT, +209 ps at FF | `signoff run` |
+| Setup, scan shift | WNS at least 0 | +489 ps at SS, +669 ps at TT, +768 ps at FF | `signoff run` |
+| Hold, func and shift | at least 0 at every corner | +16.3 ps at SS, +9.4 ps at TT, +0.12 ps at FF | `signoff run` |
+| Slew, capacitance, fanout | within Liberty | 0 pins over (worst slew 284.5 ps of 320 at SS) | `signoff run` |
+| Clock-pin slew | at most 60 ps at TT | 44.2 ps | `signoff run` |
+| Skew in the core domain | at most 80 ps at each corner | 72.8 ps at SS, 58.5 ps at TT, 51.5 ps at FF | `make check-clocks` (sign-off's extraction) |
+| Port registers | within 25 ps of their mean | 11.6 ps at SS, 10.4 ps at TT, 11.0 ps at FF | `make check-clocks` (sign-off's extraction) |
+| Placed instances | about 50,000 (plan) | 80,950 | `signoff run` |
 | Die area | 30,400 to 30,430 um2 | 30,423 um2 (212.598 x 143.100 um) | `signoff run` |
-| Utilization | 52% at the start | 52.0% at the start, 60.7% final | `make check-size` |
-| SLVT share | at most 25% of cells | 10.0% | `make check-size` |
-| Router violations, DRC, LVS | none | 0 router violations; DRC 0 markers in the judged rules (55,272 in 16 rules that stock blocks also break, on 66 of 330 windows); LVS pass | `signoff run` |
-| Manufacturability rules | no violation | padding 0, reserved tracks 0, **clock trunks 4,845 shapes below M6** | `make check-rules` |
+| Utilization | 52% at the start | 52.0% at the start, 59.0% final | `make check-size` |
+| SLVT share | at most 25% of cells | 10.6% | `make check-size` |
+| Router violations, DRC, LVS | none | 0 router violations; DRC 0 markers in the judged rules (54,925 in rules that stock blocks also break); LVS pass | `signoff run` |
+| Manufacturability rules | no violation | padding 0, reserved tracks 0, **clock trunks 5,480 shapes below M6** | `make check-rules` |
 | Static IR drop | at most 2% per rail | 0.84% VDD, 0.76% VSS | `signoff run` |
-| Power at 875 MHz, workload | reported | 79.95 mW | `signoff run` |
+| Power at 875 MHz, workload | reported | 79.94 mW | `signoff run` |
 | Scan | full scan, shift at 100 MHz | 9 chains, 12,364 flops, 0 wrong bits | `make scan-shift` |
 
-The sign-off run gave SIGNOFF FAIL with 23 checks passed. Its `clocks`,
-`ir` and `drc` checks failed only on rows of `signoff/pending` that no
-longer matched a miss, which were then removed. `slack` and `electrical`
-stay open:
+The sign-off run gave SIGNOFF PASS: 28 checks passed, and frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge. The
+worst setup path is a tracker clock-gate enable (+7.9 ps at SS), and the
+worst hold path the depth-test port `dt_token_ready` into
+`u_release.out0[24]` at FF, with only +0.12 ps to spare; the block's user
+should read the hold figure as met with no margin.
 
-- Setup at SS, -45.2 ps on 8 clock-gate enables of the tracker. The ECO
-  round read +25.2 ps after its repair, and the routing of the changed nets
-  lost the rest.
-- Slew on the `test_mode` net (26 loads, no buffer), which every mode holds
-  constant, so no repair step saw it.
-- In the project's checks: clock trunks, core skew and port-register spread
-  at SS, and 57 clock buffers left without loads by the leaf split.
+The one open item is the clock-trunk rule of the product: 5,480 wire and
+via shapes of 219 trunk nets lie below M6, short jogs of the detailed
+router through M5 and M4 between M6 tracks. Global routing is held to M6
+and M7 for the trunks, but the detailed router takes no layer range for a
+single net. It stands in `signoff/pending`, and `make handoff` and `make
+signoff` exit 1 on it.
 
-Run flow-12 then made the ECO round again on the release's routed layout,
-with `test_mode` freed for slew repair, the unloaded buffers removed and
-hold repaired to 5 ps instead of 20 ps (commit 7812fc4, whose earlier
-stages are those of the release). The slew misses and unloaded buffers
-are gone, but setup read -56.8 ps on the same path and two port paths
-missed hold by 0.28 ps, so the release stays flow-11. `signoff/pending`
-holds the misses of flow-12, which `make signoff` on the current commit
-rebuilds, with their causes (`runs/flow-12.rst`).
+Three changes closed the rest after release 1.0 (`runs/flow-13.rst`). The
+ECO round repairs setup by sizing only, since a buffer, clone or pin swap
+made nets that the sign-off extraction it reads did not cover, and the
+flow-11 and flow-12 rounds read +25 ps where sign-off then read -45 and
+-57 ps. A second ECO round repairs by sizing on the sign-off extraction of
+the first round's routed result. And the project's clock check and final
+report had timed the layout without its wires (OpenROAD's extraction
+reaches the timer only through a SPEF file), which read 89.8 ps of core
+skew on flow-12 where sign-off's extraction gives 73.7 ps; the check now
+reads the SPEF of `signoff run --only parasitics`.
 
 The RTL is frozen at commit c1ec103 (the Casablanca-ZTS specification,
 section 12). The runs that made the figures are in `runs/`, with the
-release run in `runs/flow-11.rst`. The integration notes
+release run in `runs/flow-13.rst`. The integration notes
 (`doc/integration.rst`) describe the hand-off.
 
 ## Building and testing
@@ -99,8 +104,8 @@ Other targets:
 | `make bench` | The testbench's twelve runs on the RTL, outside signoff |
 | `make model` | The Murphi protocol models (outside CI) |
 | `make synth floorplan place` | Flow stages, each saving a database in `build/flow` |
-| `make cts groute route eco finish` | Clock tree, routing, the ECO round on the sign-off extraction, fill and GDS |
-| `make flow-checks` | The project's own checks on the final layout: scan shift, rules, skew, size |
+| `make cts groute route eco eco2 finish` | Clock tree, routing, two ECO rounds each on the sign-off extraction of the layout before it, fill and GDS |
+| `make flow-checks` | The project's own checks on the final layout: scan shift, rules, skew (on sign-off's extraction, `make final-parasitics`), size |
 | `make flow-checks-fails` | Each of those checks on its bad case |
 | `make signoff` | The whole flow from a clean build, the project's checks with their bad cases, `signoff run` in full and the hand-off |
 | `make handoff` | The hand-off views from the final layout into `build/handoff`, each read back |
