@@ -2,8 +2,9 @@
 # eco.tcl - timing repair round on the routed zts database
 # ----------------------------------------------------------------------------
 
-# Usage: ZTS_DB=routed.odb ZTS_ECO_DB=eco.odb ZTS_ECO_ROUND=1|2
+# Usage: ZTS_DB=routed.odb ZTS_ECO_GRT_DB=eco_grt.odb ZTS_ECO_ROUND=1|2
 #        openroad -exit flow/eco.tcl
+# then trunk_route.py and eco_route.tcl route the changed nets.
 # Only new and resized cells move, and only their nets are routed again.
 # The second round runs on the first round's routed result with its own
 # sign-off extraction. The buffers of the first round's slew and hold
@@ -222,51 +223,6 @@ foreach net [zts_trunk_nets] {
 }
 zts_lift_trunk_guides $rerouted_trunks
 
-# The router can stop on a pin that it finds without an access point beside
-# the moved cells (DRT-1231, on a scan-enable pin in the trial on flow-08).
-# The pins are read from the log, every net of their cells and of the cells
-# within 1 um loses its wires, and the router runs again.
-# The make target logs the session beside the database.
-set eco_log [file rootname $::env(ZTS_ECO_DB)].log
-set dbu [$block getDbUnitsPerMicron]
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(ZTS_ECO_DRC) -verbose 1} message]} break
-    if {$message ne "DRT-1231" || $attempt == 3} { error $message }
-    set log [open $eco_log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-    close $log
-    if {![llength $pins]} { error "DRT-1231 with no pin in $eco_log" }
-    set cleared {}
-    foreach {match pin} $pins {
-        regsub {/[^/]+$} $pin {} name
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-        if {$inst eq "NULL"} { error "DRT-1231 on $pin, whose cell is not found" }
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $dbu}]
-        set y0 [expr {[$box yMin] - $dbu}]
-        set x1 [expr {[$box xMax] + $dbu}]
-        set y1 [expr {[$box yMax] + $dbu}]
-        foreach other [$block getInsts] {
-            set other_box [$other getBBox]
-            if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-                odb::dbWire_destroy [$net getWire]
-                dict set cleared [$net getName] 1
-            }
-        }
-    }
-    utl::warn FLW 986 "Detailed routing stopped on [expr {[llength $pins] / 2}] pins without access; [dict size $cleared] nets routed again."
-}
-write_db [file rootname $::env(ZTS_ECO_DB)]_unfilled.odb
-
-# ----------------------------------------------------------------------------
-# Fill and save
-# ----------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $::env(ZTS_ECO_DB)
+# The trunk nets are routed alone and held before the other nets are
+# routed again (trunk_route.py, then eco_route.tcl).
+write_db $::env(ZTS_ECO_GRT_DB)

@@ -52,8 +52,8 @@ FLOW_FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/m
 FLOW_PLACE_INPUTS = flow/padding.tcl flow/scan_stitch.tcl flow/connect.tcl flow/setup.tcl flow/report.tcl
 FLOW_CTS_INPUTS = flow/pre_clock.tcl flow/clock.tcl flow/clock_leaves.tcl flow/padding.tcl
 FLOW_GROUTE_INPUTS = flow/route.tcl flow/route_layers.tcl flow/padding.tcl flow/route_post.tcl flow/trunk_guides.tcl
-FLOW_ROUTE_INPUTS = flow/padding.tcl
-FLOW_ECO_INPUTS = flow/eco.tcl flow/trunk_guides.tcl flow/clock_leaves.tcl flow/padding.tcl flow/route.tcl flow/route_layers.tcl flow/parasitics.tcl
+FLOW_ROUTE_INPUTS = flow/padding.tcl flow/trunk_route.py flow/trunk_release.tcl
+FLOW_ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl flow/trunk_route.py flow/trunk_release.tcl flow/trunk_guides.tcl flow/clock_leaves.tcl flow/padding.tcl flow/route.tcl flow/route_layers.tcl flow/parasitics.tcl
 FLOW_FINISH_INPUTS = flow/final.tcl
 
 # Timing summary of a stage's database: $(1) stage, $(2) database, $(3) SDC,
@@ -106,9 +106,21 @@ groute: cts
 	    $(call flow_report,groute,$(FLOW_BUILD)/grouted.odb,constraints/zts_func.sdc,global))
 	@grep -E '$(FLOW_SUMMARY) ' $(FLOW_BUILD)/groute_report.log
 
+# The clock trunks are routed alone first and held as fixed metal while the
+# other nets are routed; the hold ends after detailed routing.
+OPENROAD_PYTHON = openroad -python -no_splash -exit
+
+# $(1) database it reads, $(2) database it writes, $(3) log name: the trunk pass.
+define flow_trunks
+	ZTS_THREADS=$(FLOW_THREADS) ZTS_DB=$(1) ZTS_OUT=$(2) ZTS_DRC=$(FLOW_BUILD)/$(3)_drc.rpt \
+	$(OPENROAD_PYTHON) -log $(FLOW_BUILD)/$(3).log flow/trunk_route.py > $(FLOW_BUILD)/$(3).out 2>&1
+endef
+
 route: groute
 	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),groute,$(FLOW_BUILD)/routed.odb, \
-	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	    $(call flow_trunks,$(FLOW_BUILD)/grouted.odb,$(FLOW_RESULTS)/5_1_grt.odb,trunks) && \
+	    $(ORFS) POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/trunk_release.tcl \
+	        do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	    cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb && \
 	    cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/routed.sdc)
 
@@ -124,11 +136,14 @@ define flow_eco
 	signoff run $(FLOW_BUILD)/eco$(1)-input.toml --only parasitics --out $(FLOW_BUILD)/eco$(1)-signoff -j $(FLOW_THREADS) \
 	    > $(FLOW_BUILD)/eco$(1)-signoff.log 2>&1 && \
 	ZTS_SPEF_DIR=$(FLOW_BUILD)/eco$(1)-signoff/parasitics ZTS_ECO_ROUND=$(1) \
-	ZTS_DB=$(2) ZTS_ECO_DB=$(3) ZTS_ROOT=$(CURDIR) \
-	ZTS_ECO_DRC=$(basename $(3))_drc.rpt \
+	ZTS_DB=$(2) ZTS_ECO_GRT_DB=$(basename $(3))_grt.odb ZTS_ROOT=$(CURDIR) \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 FILL_CELLS="$(FLOW_FILL)" \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	$(OPENROAD_BATCH) -log $(basename $(3)).log flow/eco.tcl > $(basename $(3)).out 2>&1
+	$(OPENROAD_BATCH) -log $(basename $(3)).log flow/eco.tcl > $(basename $(3)).out 2>&1 && \
+	$(call flow_trunks,$(basename $(3))_grt.odb,$(basename $(3))_held.odb,eco$(1)_trunks) && \
+	ZTS_DB=$(basename $(3))_held.odb ZTS_ECO_DB=$(3) ZTS_ECO_DRC=$(basename $(3))_drc.rpt \
+	ZTS_ECO_LOG=$(basename $(3))_route.log FILL_CELLS="$(FLOW_FILL)" \
+	$(OPENROAD_BATCH) -log $(basename $(3))_route.log flow/eco_route.tcl > $(basename $(3))_route.out 2>&1
 endef
 
 eco: route

@@ -1,0 +1,343 @@
+# ----------------------------------------------------------------------------
+# trunk_route.py - clock trunks of zts routed ahead of the other nets
+# ----------------------------------------------------------------------------
+
+# Usage: ZTS_DB=in.odb ZTS_OUT=out.odb ZTS_DRC=trunk_drc.rpt ZTS_THREADS=8
+#        openroad -python -exit flow/trunk_route.py
+#
+# The product routes clock trunks on M6 and M7 only, apart from the via stack
+# at each pin. The detailed router takes no layer range for one net: with
+# every net routed together it took trunks through M5 and M4 (4,738 shapes
+# on 220 trunk nets in flow-13's routing, on guides held to M6 and M7), and
+# it moved routed trunks again when later nets were routed.
+#
+# Here the trunk nets without wires are routed before the rest, with M2 to
+# M5 blocked outside a window round each of their pins. Then every trunk net
+# is held: its wire is copied as special wiring and the net made special,
+# which the router reads as fixed metal and never moves. The net keeps its
+# own wire, which the router does not read while the net is special.
+# trunk_release.tcl ends the hold once the other nets are routed, so that
+# extraction and timing read the trunks as ordinary nets.
+
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+HOLD = "zts_trunk_hold"
+TREE_CELL = re.compile(r"^(BUF|INV|CKINV|HB|ICG)")
+
+
+def fail(message):
+    print(f"[ERROR FLW-0940] {message}")
+    sys.exit(1)
+
+
+for name in ("ZTS_DB", "ZTS_OUT", "ZTS_DRC"):
+    if name not in os.environ:
+        fail(f"{name} is not set")
+
+tech = Tech()
+design = Design(tech)
+# openroad -threads does not reach the Tcl side in Python mode (one thread).
+threads = int(os.environ.get("ZTS_THREADS", "0"))
+if threads < 1:
+    fail("ZTS_THREADS must name the thread count")
+design.evalTclString(f"set_thread_count {threads}")
+design.readDb(os.environ["ZTS_DB"])
+block = design.getBlock()
+
+
+# Nets from the clock ports through buffers, inverters and clock gates that
+# drive no register or memory (the tracing of trunk_guides.tcl), less nets
+# that drive nothing.
+def trunk_nets():
+    visit = []
+    for port in ("clk", "hclk"):
+        bterm = block.findBTerm(port)
+        if bterm is None or bterm.getNet() is None:
+            fail(f"no clock port {port}")
+        visit.append(bterm.getNet())
+    seen = set()
+    trunks = []
+    while visit:
+        net = visit.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        leaf = False
+        loads = 0
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            loads += 1
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            if master.isBlock() or not TREE_CELL.match(master.getName()) \
+                    or iterm.getMTerm().getName() not in ("A", "CLK"):
+                leaf = True
+                continue
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    visit.append(output.getNet())
+        # A net that drives nothing (a buffer whose registers went) has
+        # nothing to route.
+        if not leaf and (loads or net.getBTerms()):
+            trunks.append(net)
+    return trunks
+
+
+trunks = trunk_nets()
+trunk_names = {net.getName() for net in trunks}
+if not trunks:
+    fail("no clock trunk nets found")
+for net in block.getNets():
+    if net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
+        fail(f"signal net {net.getName()} is special before the trunk pass")
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+OP = odb.dbWireDecoder
+
+
+def wire_boxes(wire):
+    """The wire's shapes: ('rect', layer, x0, y0, x1, y1) or ('via', via, x, y)."""
+    shapes = []
+    # The decoder's patch offsets can't be read from Python (getRect takes
+    # output references), so they are read from the wire's own opcodes: a
+    # patch is opcode 14 with its four offsets in that entry and the next
+    # three. The decoder meets them in the same order.
+    patches = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & 0x1F == 14:
+            patches.append(tuple(wire.getData(index + k) for k in range(4)))
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    point = None  # (x, y, ext) of the last point on the current path
+    while True:
+        op = decoder.next()
+        if op == OP.END_DECODE:
+            break
+        if op in (OP.PATH, OP.JUNCTION, OP.SHORT, OP.VWIRE):
+            layer = decoder.getLayer()
+            point = None
+        elif op in (OP.POINT, OP.POINT_EXT):
+            if op == OP.POINT:
+                x, y = decoder.getPoint()
+                ext = None
+            else:
+                x, y, ext = decoder.getPoint_ext()
+            if point is not None and (x, y) != point[:2]:
+                x0, y0, ext0 = point
+                horizontal = y == y0
+                preferred = (layer.getDirection() == "HORIZONTAL") == horizontal
+                width = layer.getWidth() if preferred or not layer.getWrongWayWidth() \
+                    else layer.getWrongWayWidth()
+                half = width // 2
+                begin = half if ext0 is None else ext0
+                end = half if ext is None else ext
+                if (x, y) < (x0, y0):
+                    x0, y0, x, y = x, y, x0, y0
+                    begin, end = end, begin
+                if horizontal:
+                    shapes.append(("rect", layer, x0 - begin, y0 - half, x + end, y + half))
+                else:
+                    shapes.append(("rect", layer, x0 - half, y0 - begin, x + half, y + end))
+            point = (x, y, ext)
+        elif op in (OP.TECH_VIA, OP.VIA):
+            via = decoder.getTechVia() if op == OP.TECH_VIA else decoder.getVia()
+            shapes.append(("via", via, point[0], point[1]))
+            # The path goes on from the via's other layer.
+            bottom = via.getBottomLayer()
+            layer = via.getTopLayer() if layer.getName() == bottom.getName() else bottom
+            point = (point[0], point[1], None)
+        elif op == OP.RECT:
+            if not patches:
+                fail(f"more patches decoded than stored in the wire of {wire.getNet().getName()}")
+            left, bottom, right, top = patches.pop(0)
+            shapes.append(("rect", layer, point[0] + left, point[1] + bottom,
+                           point[0] + right, point[1] + top))
+    if patches:
+        fail(f"{len(patches)} patches of {wire.getNet().getName()} not decoded")
+    return shapes
+
+
+def take_guides(net):
+    """Removes the net's guides and returns them."""
+    guides = [(g.getLayer(), g.getViaLayer(), g.getBox(), g.isCongested(), g.isJumper(),
+               g.isConnectedToTerm()) for g in net.getGuides()]
+    for guide in list(net.getGuides()):
+        odb.dbGuide_destroy(guide)
+    return guides
+
+
+def give_guides(net, guides):
+    for layer, via_layer, box, congested, jumper, to_term in guides:
+        guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
+        guide.setIsJumper(jumper)
+        guide.setIsConnectedToTerm(to_term)
+    return len(guides)
+
+
+def fix(net):
+    """Copies the net's wire as special wiring and makes the net special.
+
+    The router reads a special net's special wiring as fixed metal, and stops
+    on guides of a special net (DRT-0218), so they are taken off.
+    """
+    swire = odb.dbSWire_create(net, "ROUTED")
+    shapes = wire_boxes(net.getWire())
+    for shape in shapes:
+        if shape[0] == "rect":
+            _, layer, x0, y0, x1, y1 = shape
+            odb.dbSBox_create(swire, layer, x0, y0, x1, y1, "STRIPE")
+        else:
+            _, via, x, y = shape
+            odb.dbSBox_create(swire, via, x, y, "STRIPE")
+    guides = take_guides(net)
+    net.setSpecial()
+    return len(shapes), guides
+
+
+def unfix(net, guides):
+    net.destroySWires()
+    net.clearSpecial()
+    give_guides(net, guides)
+
+
+def hold(nets):
+    """Holds trunk nets until trunk_release.tcl; their guides are not needed."""
+    boxes = 0
+    for net in nets:
+        count, _ = fix(net)
+        odb.dbBoolProperty_create(net, HOLD, True)
+        boxes += count
+    return boxes
+
+
+# ----------------------------------------------------------------------------
+# Route the trunks alone
+# ----------------------------------------------------------------------------
+
+# Trunk nets that have wires are held first. If some have none, the other
+# nets are set aside for the session: those with wires are held as fixed
+# metal like the trunks, those without are taken off their pins, and both
+# lose their guides, so that the router routes nothing but the trunks. All
+# get their pins, wires and guides back afterwards.
+routed = [net for net in trunks if net.getWire() is not None]
+unrouted = [net for net in trunks if net.getWire() is None]
+boxes = hold(routed)
+fixed = []
+skipped = []
+guide_count = 0
+if unrouted:
+    for net in block.getNets():
+        if net.getName() in trunk_names or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if net.getWire() is not None:
+            _, guides = fix(net)
+            fixed.append((net, guides))
+        else:
+            guides = take_guides(net)
+            iterms = list(net.getITerms())
+            for iterm in iterms:
+                iterm.disconnect()
+            skipped.append((net, guides, iterms))
+        guide_count += len(guides)
+print(f"[INFO FLW-0941] {len(trunks)} trunk nets, {len(unrouted)} to route; "
+      f"{len(fixed)} other nets held and {len(skipped)} without wires set aside "
+      f"({guide_count} guides).")
+
+# Routed alone on guides held to M6 and M7, the trunks still took 4,947
+# shapes below M6 on 224 nets (flow-13's global route): short M5 jogs with
+# their V5 cuts, 1 to 19 um from any pin, where a run on M6 changes track.
+# So for the session M2 to M5 are blocked outside a window around each pin
+# of the nets being routed, the via stack's room, and the trunks can only
+# jog on M6 and M7. The window (0.9 um round the pin) lies within the
+# product's allowance for the via stack at a pin.
+WINDOW = 900
+BLOCKED_LAYERS = ("M2", "M3", "M4", "M5")
+
+
+def complement(windows, x0, y0, x1, y1):
+    """Rectangles covering (x0, y0)-(x1, y1) less the windows, by slabs."""
+    ys = sorted({y0, y1} | {min(max(w[1], y0), y1) for w in windows}
+                | {min(max(w[3], y0), y1) for w in windows})
+    rects = []
+    previous = None  # (free intervals, slab start)
+    for ya, yb in zip(ys, ys[1:]):
+        covered = sorted((w[0], w[2]) for w in windows if w[1] < yb and w[3] > ya)
+        free = []
+        x = x0
+        for a, b in covered:
+            if a > x:
+                free.append((x, min(a, x1)))
+            x = max(x, b)
+        if x < x1:
+            free.append((x, x1))
+        free = tuple(f for f in free if f[1] > f[0])
+        if previous is not None and free == previous[0]:
+            continue
+        if previous is not None:
+            rects.extend((a, previous[1], b, ya) for a, b in previous[0])
+        previous = (free, ya)
+    if previous is not None:
+        rects.extend((a, previous[1], b, y1) for a, b in previous[0])
+    return rects
+
+
+blockages = []
+if unrouted:
+    windows = []
+    for net in unrouted:
+        pin_boxes = [iterm.getBBox() for iterm in net.getITerms()]
+        for bterm in net.getBTerms():
+            for bpin in bterm.getBPins():
+                pin_boxes.extend(bpin.getBoxes())
+        for box in pin_boxes:
+            windows.append((box.xMin() - WINDOW, box.yMin() - WINDOW,
+                            box.xMax() + WINDOW, box.yMax() + WINDOW))
+    die = block.getDieArea()
+    rects = complement(windows, die.xMin(), die.yMin(), die.xMax(), die.yMax())
+    area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in rects)
+    if not rects or area >= die.dx() * die.dy():
+        fail(f"blockage of {len(rects)} rectangles covers {area} of {die.dx() * die.dy()}")
+    for name in BLOCKED_LAYERS:
+        layer = block.getDb().getTech().findLayer(name)
+        for r in rects:
+            blockages.append(odb.dbObstruction_create(block, layer, *r))
+    print(f"[INFO FLW-0943] Blocked {', '.join(BLOCKED_LAYERS)} outside {len(windows)} pin windows "
+          f"({len(rects)} rectangles a layer, {100.0 * area / (die.dx() * die.dy()):.1f}% of the die).")
+    design.evalTclString(f"detailed_route -output_drc {os.environ['ZTS_DRC']} -verbose 1")
+    # Held trunks are fixed metal to every later routing, which can't mend
+    # a rule violation on them.
+    with open(os.environ["ZTS_DRC"]) as report:
+        markers = sum(1 for line in report if line.startswith("violation type"))
+    if markers:
+        fail(f"{markers} rule violations left by the trunk pass, in {os.environ['ZTS_DRC']}")
+for blockage in blockages:
+    odb.dbObstruction_destroy(blockage)
+restored = 0
+for net, guides in fixed:
+    unfix(net, guides)
+    restored += len(guides)
+for net, guides, iterms in skipped:
+    for iterm in iterms:
+        iterm.connect(net)
+    restored += give_guides(net, guides)
+if restored != guide_count:
+    fail(f"{restored} of {guide_count} guides made again")
+missing = [net.getName() for net in unrouted if net.getWire() is None]
+if missing:
+    fail(f"{len(missing)} trunk nets without wires after the trunk pass, first {missing[0]}")
+boxes += hold(unrouted)
+print(f"[INFO FLW-0942] Held {len(trunks)} trunk nets as fixed metal ({boxes} shapes), "
+      f"{len(unrouted)} of them routed here.")
+
+
+design.writeDb(os.environ["ZTS_OUT"])
