@@ -4,8 +4,8 @@
 
 # trunk_route.py holds each routed trunk net as special wiring while the
 # other nets are routed. Here each held net loses that copy and is an
-# ordinary net again, with the wire that the trunk pass gave it. Sourced
-# after detailed routing (the route stage's POST_DETAIL_ROUTE_TCL and the
+# ordinary net again, with the wire that the trunk pass gave it, and
+# without guides. Sourced after detailed routing (the route stage's POST_DETAIL_ROUTE_TCL and the
 # repair rounds).
 
 proc zts_release_trunks {} {
@@ -18,6 +18,8 @@ proc zts_release_trunks {} {
         $net destroySWires
         $net clearSpecial
         odb::dbProperty_destroy $property
+        set guides [odb::dbStringProperty_find $net zts_trunk_guides]
+        if {$guides ne "NULL"} { odb::dbProperty_destroy $guides }
         if {[$net getWire] eq "NULL"} { lappend unwired [$net getName] }
         incr released
     }

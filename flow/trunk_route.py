@@ -27,6 +27,9 @@ import odb
 from openroad import Design, Tech
 
 HOLD = "zts_trunk_hold"
+GUIDES = "zts_trunk_guides"
+TRUNK_LAYERS = ("M6", "M7")
+REACH = 1000  # dbu: the via stack at a pin, as the rule check allows it
 TREE_CELL = re.compile(r"^(BUF|INV|CKINV|HB|ICG)")
 
 
@@ -211,24 +214,86 @@ def unfix(net, guides):
 
 
 def hold(nets):
-    """Holds trunk nets until trunk_release.tcl; their guides are not needed."""
+    """Holds trunk nets until trunk_release.tcl or the next pass.
+
+    The guides go into a property, so that a later pass can route the net
+    again.
+    """
     boxes = 0
     for net in nets:
-        count, _ = fix(net)
+        count, guides = fix(net)
         odb.dbBoolProperty_create(net, HOLD, True)
+        text = ";".join(f"{g[0].getName()} {g[1].getName() if g[1] else '-'} {g[2].xMin()} "
+                        f"{g[2].yMin()} {g[2].xMax()} {g[2].yMax()} {int(g[3])} {int(g[4])} "
+                        f"{int(g[5])}" for g in guides)
+        odb.dbStringProperty_create(net, GUIDES, text)
         boxes += count
     return boxes
+
+
+def unhold(net):
+    """Ends the hold of an earlier pass and gives the net its guides back."""
+    tech_db = block.getDb().getTech()
+    net.destroySWires()
+    net.clearSpecial()
+    odb.dbProperty_destroy(odb.dbBoolProperty_find(net, HOLD))
+    stored = odb.dbStringProperty_find(net, GUIDES)
+    if stored is None:
+        fail(f"held trunk net {net.getName()} has no stored guides")
+    guides = []
+    for item in filter(None, stored.getValue().split(";")):
+        layer, via_layer, x0, y0, x1, y1, congested, jumper, to_term = item.split()
+        guides.append((tech_db.findLayer(layer), None if via_layer == "-" else tech_db.findLayer(via_layer),
+                       odb.Rect(int(x0), int(y0), int(x1), int(y1)), bool(int(congested)),
+                       bool(int(jumper)), bool(int(to_term))))
+    odb.dbProperty_destroy(stored)
+    give_guides(net, guides)
+
+
+def strays(net):
+    """Shapes of the net below M6, other than V6 cuts, more than REACH from
+    every pin of the net: the product's rule, as the rule check reads it."""
+    pins = [iterm.getBBox() for iterm in net.getITerms()]
+    for bterm in net.getBTerms():
+        for bpin in bterm.getBPins():
+            pins.extend(bpin.getBoxes())
+    count = 0
+    for shape in wire_boxes(net.getWire()):
+        if shape[0] == "rect":
+            _, layer, x0, y0, x1, y1 = shape
+            if layer.getName() in TRUNK_LAYERS:
+                continue
+        else:
+            _, via, x0, y0 = shape
+            x1, y1 = x0, y0
+            if via.getBottomLayer().getName() in TRUNK_LAYERS:
+                continue
+        if not any(x0 < p.xMax() + REACH and x1 > p.xMin() - REACH and
+                   y0 < p.yMax() + REACH and y1 > p.yMin() - REACH for p in pins):
+            count += 1
+    return count
 
 
 # ----------------------------------------------------------------------------
 # Route the trunks alone
 # ----------------------------------------------------------------------------
 
-# Trunk nets that have wires are held first. If some have none, the other
+# A pass first ends the hold of an earlier pass, and a trunk whose wire
+# strays below M6 away from its pins loses the wire, to be routed again.
+# Trunk nets that have wires are then held. If some have none, the other
 # nets are set aside for the session: those with wires are held as fixed
 # metal like the trunks, those without are taken off their pins, and both
 # lose their guides, so that the router routes nothing but the trunks. All
 # get their pins, wires and guides back afterwards.
+trunk_pass = int(os.environ.get("ZTS_TRUNK_PASS", "1"))
+for net in trunks:
+    if odb.dbBoolProperty_find(net, HOLD):
+        unhold(net)
+rerouted = 0
+for net in trunks:
+    if net.getWire() is not None and list(net.getGuides()) and strays(net):
+        odb.dbWire_destroy(net.getWire())
+        rerouted += 1
 routed = [net for net in trunks if net.getWire() is not None]
 unrouted = [net for net in trunks if net.getWire() is None]
 boxes = hold(routed)
@@ -249,19 +314,21 @@ if unrouted:
                 iterm.disconnect()
             skipped.append((net, guides, iterms))
         guide_count += len(guides)
-print(f"[INFO FLW-0941] {len(trunks)} trunk nets, {len(unrouted)} to route; "
-      f"{len(fixed)} other nets held and {len(skipped)} without wires set aside "
-      f"({guide_count} guides).")
+print(f"[INFO FLW-0941] Pass {trunk_pass}: {len(trunks)} trunk nets, {len(unrouted)} to route "
+      f"({rerouted} of them strayed below M6); {len(fixed)} other nets held and "
+      f"{len(skipped)} without wires set aside ({guide_count} guides).")
 
 # Routed alone on guides held to M6 and M7, the trunks still took 4,947
 # shapes below M6 on 224 nets (flow-13's global route): short M5 jogs with
 # their V5 cuts, 1 to 19 um from any pin, where a run on M6 changes track.
-# So for the session M2 to M5 are blocked outside a window around each pin
+# So for the session M2 to M5 are blocked outside a window round each pin
 # of the nets being routed, the via stack's room, and the trunks can only
-# jog on M6 and M7. The window (0.9 um round the pin) lies within the
-# product's allowance for the via stack at a pin.
-WINDOW = 900
-BLOCKED_LAYERS = ("M2", "M3", "M4", "M5")
+# jog on M6 and M7. With 0.9 um windows on every layer (19% of the die) the
+# jogs moved into other trunks' windows: 3,049 shapes on 187 nets
+# (flow-14's first trunk pass). M5, which every jog down from M6 crosses,
+# now has windows of 0.3 um; M2 to M4 keep 0.9 um for the via stack's
+# landings. Both lie within the product's allowance for the via stack.
+WINDOWS = {"M2": 900, "M3": 900, "M4": 900, "M5": 300}
 
 
 def complement(windows, x0, y0, x1, y1):
@@ -293,26 +360,32 @@ def complement(windows, x0, y0, x1, y1):
 
 blockages = []
 if unrouted:
-    windows = []
+    pin_boxes = []
     for net in unrouted:
-        pin_boxes = [iterm.getBBox() for iterm in net.getITerms()]
+        pin_boxes.extend(iterm.getBBox() for iterm in net.getITerms())
         for bterm in net.getBTerms():
             for bpin in bterm.getBPins():
                 pin_boxes.extend(bpin.getBoxes())
-        for box in pin_boxes:
-            windows.append((box.xMin() - WINDOW, box.yMin() - WINDOW,
-                            box.xMax() + WINDOW, box.yMax() + WINDOW))
     die = block.getDieArea()
-    rects = complement(windows, die.xMin(), die.yMin(), die.xMax(), die.yMax())
-    area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in rects)
-    if not rects or area >= die.dx() * die.dy():
-        fail(f"blockage of {len(rects)} rectangles covers {area} of {die.dx() * die.dy()}")
-    for name in BLOCKED_LAYERS:
-        layer = block.getDb().getTech().findLayer(name)
-        for r in rects:
-            blockages.append(odb.dbObstruction_create(block, layer, *r))
-    print(f"[INFO FLW-0943] Blocked {', '.join(BLOCKED_LAYERS)} outside {len(windows)} pin windows "
-          f"({len(rects)} rectangles a layer, {100.0 * area / (die.dx() * die.dy()):.1f}% of the die).")
+    die_area = die.dx() * die.dy()
+    tech_db = block.getDb().getTech()
+    shares = []
+    for margin in sorted(set(WINDOWS.values())):
+        windows = [(b.xMin() - margin, b.yMin() - margin, b.xMax() + margin, b.yMax() + margin)
+                   for b in pin_boxes]
+        rects = complement(windows, die.xMin(), die.yMin(), die.xMax(), die.yMax())
+        area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in rects)
+        if not rects or area >= die_area:
+            fail(f"blockage of {len(rects)} rectangles covers {area} of {die_area}")
+        for name, layer_margin in WINDOWS.items():
+            if layer_margin != margin:
+                continue
+            layer = tech_db.findLayer(name)
+            for r in rects:
+                blockages.append(odb.dbObstruction_create(block, layer, *r))
+            shares.append(f"{name} {100.0 * area / die_area:.1f}%")
+    print(f"[INFO FLW-0943] Blocked outside {len(pin_boxes)} pin windows: {', '.join(shares)} "
+          f"of the die.")
     design.evalTclString(f"detailed_route -output_drc {os.environ['ZTS_DRC']} -verbose 1")
     # Held trunks are fixed metal to every later routing, which can't mend
     # a rule violation on them.
@@ -335,9 +408,13 @@ if restored != guide_count:
 missing = [net.getName() for net in unrouted if net.getWire() is None]
 if missing:
     fail(f"{len(missing)} trunk nets without wires after the trunk pass, first {missing[0]}")
+left = {net.getName(): strays(net) for net in trunks}
+left = {name: count for name, count in left.items() if count}
 boxes += hold(unrouted)
-print(f"[INFO FLW-0942] Held {len(trunks)} trunk nets as fixed metal ({boxes} shapes), "
-      f"{len(unrouted)} of them routed here.")
+print(f"[INFO FLW-0942] Pass {trunk_pass}: held {len(trunks)} trunk nets as fixed metal "
+      f"({boxes} shapes), {len(unrouted)} of them routed here; {sum(left.values())} shapes "
+      f"below M6 away from the pins on {len(left)} nets"
+      + (f", first {next(iter(left))}." if left else "."))
 
 
 design.writeDb(os.environ["ZTS_OUT"])

@@ -110,10 +110,15 @@ groute: cts
 # other nets are routed; the hold ends after detailed routing.
 OPENROAD_PYTHON = openroad -python -no_splash -exit
 
-# $(1) database it reads, $(2) database it writes, $(3) log name: the trunk pass.
+# $(1) database it reads, $(2) database it writes, $(3) log name: the trunk
+# passes. A second and third pass route again the trunks that still stray
+# below M6 away from their pins, with blockage windows of their own pins only.
 define flow_trunks
-	ZTS_THREADS=$(FLOW_THREADS) ZTS_DB=$(1) ZTS_OUT=$(2) ZTS_DRC=$(FLOW_BUILD)/$(3)_drc.rpt \
-	$(OPENROAD_PYTHON) -log $(FLOW_BUILD)/$(3).log flow/trunk_route.py > $(FLOW_BUILD)/$(3).out 2>&1
+	ZTS_THREADS=$(FLOW_THREADS) ZTS_DB=$(1) ZTS_OUT=$(2) ZTS_DRC=$(FLOW_BUILD)/$(3)_drc.rpt ZTS_TRUNK_PASS=1 \
+	$(OPENROAD_PYTHON) flow/trunk_route.py > $(FLOW_BUILD)/$(3).out 2>&1 && \
+	for pass in 2 3; do \
+	    ZTS_THREADS=$(FLOW_THREADS) ZTS_DB=$(2) ZTS_OUT=$(2) ZTS_DRC=$(FLOW_BUILD)/$(3)_drc.rpt ZTS_TRUNK_PASS=$$pass \
+	    $(OPENROAD_PYTHON) flow/trunk_route.py >> $(FLOW_BUILD)/$(3).out 2>&1 || exit 1; done
 endef
 
 route: groute
