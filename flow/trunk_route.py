@@ -325,10 +325,12 @@ print(f"[INFO FLW-0941] Pass {trunk_pass}: {len(trunks)} trunk nets, {len(unrout
 # of the nets being routed, the via stack's room, and the trunks can only
 # jog on M6 and M7. With 0.9 um windows on every layer (19% of the die) the
 # jogs moved into other trunks' windows: 3,049 shapes on 187 nets
-# (flow-14's first trunk pass). M5, which every jog down from M6 crosses,
-# now has windows of 0.3 um; M2 to M4 keep 0.9 um for the via stack's
-# landings. Both lie within the product's allowance for the via stack.
-WINDOWS = {"M2": 900, "M3": 900, "M4": 900, "M5": 300}
+# (flow-14's first trunk pass). With 0.3 um windows on M5, which every jog
+# down from M6 crosses, the router kept 36 violations from its fifth to its
+# ninth iteration and was stopped. So the windows stay at 0.9 um, within
+# the product's allowance for the via stack, and further passes route the
+# strays again with the windows of their own pins only.
+WINDOWS = {"M2": 900, "M3": 900, "M4": 900, "M5": 900}
 
 
 def complement(windows, x0, y0, x1, y1):
