@@ -97,8 +97,9 @@ trunk_names = {net.getName() for net in trunks}
 if not trunks:
     fail("no clock trunk nets found")
 for net in block.getNets():
-    if net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
-        fail(f"signal net {net.getName()} is special before the trunk pass")
+    if net.isSpecial() and net.getSigType() not in ("POWER", "GROUND") \
+            and not odb.dbBoolProperty_find(net, HOLD):
+        fail(f"signal net {net.getName()} is special but not held by a trunk pass")
 
 # ----------------------------------------------------------------------------
 # Hold
