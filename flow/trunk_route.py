@@ -275,6 +275,25 @@ def strays(net):
     return count
 
 
+def clear_access_points():
+    """Removes the router's pin access data from the database.
+
+    With most pins off their nets, the router writes access points for the
+    trunk pins only, and the next router run stopped in writing its own
+    (signal 11 in dbITerm::setAccessPoint, flow-14's second pass). Without
+    them the next run finds every pin's access again, as after the tree.
+    """
+    count = 0
+    for access_point in list(block.getAccessPoints()):
+        odb.dbAccessPoint_destroy(access_point)
+        count += 1
+    for iterm in block.getITerms():
+        iterm.clearPrefAccessPoints()
+    for inst in block.getInsts():
+        inst.setPinAccessIdx(-1)
+    return count
+
+
 # ----------------------------------------------------------------------------
 # Route the trunks alone
 # ----------------------------------------------------------------------------
@@ -389,6 +408,7 @@ if unrouted:
             shares.append(f"{name} {100.0 * area / die_area:.1f}%")
     print(f"[INFO FLW-0943] Blocked outside {len(pin_boxes)} pin windows: {', '.join(shares)} "
           f"of the die.")
+    clear_access_points()
     design.evalTclString(f"detailed_route -output_drc {os.environ['ZTS_DRC']} -verbose 1")
     # Held trunks are fixed metal to every later routing, which can't mend
     # a rule violation on them.
@@ -398,6 +418,8 @@ if unrouted:
         fail(f"{markers} rule violations left by the trunk pass, in {os.environ['ZTS_DRC']}")
 for blockage in blockages:
     odb.dbObstruction_destroy(blockage)
+if unrouted:
+    clear_access_points()
 restored = 0
 for net, guides in fixed:
     unfix(net, guides)
