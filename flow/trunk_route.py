@@ -28,6 +28,7 @@ from openroad import Design, Tech
 
 HOLD = "zts_trunk_hold"
 GUIDES = "zts_trunk_guides"
+WIRE = "zts_trunk_wire"
 TRUNK_LAYERS = ("M6", "M7")
 REACH = 1000  # dbu: the via stack at a pin, as the rule check allows it
 TREE_CELL = re.compile(r"^(BUF|INV|CKINV|HB|ICG)")
@@ -171,6 +172,61 @@ def wire_boxes(wire):
     return shapes
 
 
+def wire_text(wire):
+    """The wire as text that set_wire and trunk_release.tcl encode again:
+    'P layer' starts a path, 'p x y' and 'e x y ext' are points, 't via' and
+    'v via' tech and block vias, 'r x0 y0 x1 y1' a patch."""
+    patches = [tuple(wire.getData(index + k) for k in range(4))
+               for index in range(wire.length()) if wire.getOpcode(index) & 0x1F == 14]
+    ops = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        op = decoder.next()
+        if op == OP.END_DECODE:
+            break
+        if op == OP.PATH:
+            ops.append(f"P {decoder.getLayer().getName()}")
+        elif op == OP.POINT:
+            ops.append("p %d %d" % tuple(decoder.getPoint()))
+        elif op == OP.POINT_EXT:
+            ops.append("e %d %d %d" % tuple(decoder.getPoint_ext()))
+        elif op == OP.TECH_VIA:
+            ops.append(f"t {decoder.getTechVia().getName()}")
+        elif op == OP.VIA:
+            ops.append(f"v {decoder.getVia().getName()}")
+        elif op == OP.RECT:
+            ops.append("r %d %d %d %d" % patches.pop(0))
+        else:
+            fail(f"wire of {wire.getNet().getName()} has a decoder op {op} that a hold can't keep")
+    return ";".join(ops)
+
+
+def set_wire(net, text):
+    """Gives the net the wire that wire_text wrote, in place of its own."""
+    tech_db = block.getDb().getTech()
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    encoder = odb.dbWireEncoder()
+    encoder.begin(odb.dbWire_create(net))
+    for item in text.split(";"):
+        fields = item.split()
+        kind, args = fields[0], fields[1:]
+        if kind == "P":
+            encoder.newPath(tech_db.findLayer(args[0]), "ROUTED")
+        elif kind == "p":
+            encoder.addPoint(int(args[0]), int(args[1]))
+        elif kind == "e":
+            encoder.addPoint(int(args[0]), int(args[1]), int(args[2]), 0)
+        elif kind == "t":
+            encoder.addTechVia(tech_db.findVia(args[0]))
+        elif kind == "v":
+            encoder.addVia(block.findVia(args[0]))
+        elif kind == "r":
+            encoder.addRect(*(int(a) for a in args))
+    encoder.end()
+
+
 def take_guides(net):
     """Removes the net's guides and returns them."""
     guides = [(g.getLayer(), g.getViaLayer(), g.getBox(), g.isCongested(), g.isJumper(),
@@ -218,7 +274,8 @@ def hold(nets):
     """Holds trunk nets until trunk_release.tcl or the next pass.
 
     The guides go into a property, so that a later pass can route the net
-    again.
+    again, and so does the wire: in flow-14's second pass a held net came out
+    of the router without its wire.
     """
     boxes = 0
     for net in nets:
@@ -228,13 +285,29 @@ def hold(nets):
                         f"{g[2].yMin()} {g[2].xMax()} {g[2].yMax()} {int(g[3])} {int(g[4])} "
                         f"{int(g[5])}" for g in guides)
         odb.dbStringProperty_create(net, GUIDES, text)
+        odb.dbStringProperty_create(net, WIRE, wire_text(net.getWire()))
         boxes += count
     return boxes
 
 
+def restore_wire(net):
+    """Gives a held net back the wire that it was held with."""
+    stored = odb.dbStringProperty_find(net, WIRE)
+    if stored is None:
+        fail(f"held trunk net {net.getName()} has no stored wire")
+    set_wire(net, stored.getValue())
+
+
 def unhold(net):
-    """Ends the hold of an earlier pass and gives the net its guides back."""
+    """Ends the hold of an earlier pass and gives the net its wire and guides
+    back."""
     tech_db = block.getDb().getTech()
+    stored = odb.dbStringProperty_find(net, WIRE)
+    if stored is not None:
+        set_wire(net, stored.getValue())
+        odb.dbProperty_destroy(stored)
+    elif net.getWire() is None:
+        fail(f"held trunk net {net.getName()} has neither a wire nor a stored one")
     net.destroySWires()
     net.clearSpecial()
     odb.dbProperty_destroy(odb.dbBoolProperty_find(net, HOLD))
@@ -325,8 +398,9 @@ if unrouted:
         if net.getName() in trunk_names or net.getSigType() in ("POWER", "GROUND"):
             continue
         if net.getWire() is not None:
+            text = wire_text(net.getWire())
             _, guides = fix(net)
-            fixed.append((net, guides))
+            fixed.append((net, guides, text))
         else:
             guides = take_guides(net)
             iterms = list(net.getITerms())
@@ -421,8 +495,9 @@ for blockage in blockages:
 if unrouted:
     clear_access_points()
 restored = 0
-for net, guides in fixed:
+for net, guides, text in fixed:
     unfix(net, guides)
+    set_wire(net, text)
     restored += len(guides)
 for net, guides, iterms in skipped:
     for iterm in iterms:
@@ -430,6 +505,8 @@ for net, guides, iterms in skipped:
     restored += give_guides(net, guides)
 if restored != guide_count:
     fail(f"{restored} of {guide_count} guides made again")
+for net in routed:
+    restore_wire(net)
 missing = [net.getName() for net in unrouted if net.getWire() is None]
 if missing:
     fail(f"{len(missing)} trunk nets without wires after the trunk pass, first {missing[0]}")
