@@ -3,13 +3,13 @@
 # ----------------------------------------------------------------------------
 
 # Usage: ZTS_DB=eco_held.odb ZTS_ECO_DB=eco.odb ZTS_ECO_DRC=eco_drc.rpt
-#        ZTS_ECO_LOG=this session's log FILL_CELLS=...
+#        FILL_CELLS=...
 #        openroad -exit flow/eco_route.tcl
 # Reads the round's database after trunk_route.py: the nets that the round
 # changed have guides and no wires, and the clock trunks are held as fixed
 # metal. Routes the changed nets, ends the hold, fills and saves.
 
-foreach name {ZTS_DB ZTS_ECO_DB ZTS_ECO_DRC ZTS_ECO_LOG FILL_CELLS} {
+foreach name {ZTS_DB ZTS_ECO_DB ZTS_ECO_DRC FILL_CELLS} {
     if {![info exists ::env($name)]} { utl::error FLW 946 "$name is not set." }
 }
 read_db $::env(ZTS_DB)
@@ -17,17 +17,20 @@ set block [ord::get_db_block]
 
 # The router can stop on a pin that it finds without an access point beside
 # the moved cells (DRT-1231, on a scan-enable pin in the trial on flow-08).
-# The pins are read from the log, every net of their cells and of the cells
+# The pins are read from the output, every net of their cells and of the cells
 # within 1 um loses its wires, and the router runs again. Held trunk nets are
 # special, so they keep theirs.
 set dbu [$block getDbUnitsPerMicron]
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(ZTS_ECO_DRC) -verbose 1} message]} break
+    # The session's log file is not flushed when the router stops, so its
+    # messages are read from a copy of the output (flow-14).
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(ZTS_ECO_DRC) -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
     if {$message ne "DRT-1231" || $attempt == 3} { error $message }
-    set log [open $::env(ZTS_ECO_LOG)]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-    close $log
-    if {![llength $pins]} { error "DRT-1231 with no pin in $::env(ZTS_ECO_LOG)" }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {![llength $pins]} { error "DRT-1231 with no pin in the router's output" }
     set cleared {}
     foreach {match pin} $pins {
         regsub {/[^/]+$} $pin {} name

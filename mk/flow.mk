@@ -149,7 +149,7 @@ define flow_eco
 	$(OPENROAD_BATCH) -log $(basename $(3)).log flow/eco.tcl > $(basename $(3)).out 2>&1 && \
 	$(call flow_trunks,$(basename $(3))_grt.odb,$(basename $(3))_held.odb,eco$(1)_trunks,1) && \
 	ZTS_DB=$(basename $(3))_held.odb ZTS_ECO_DB=$(3) ZTS_ECO_DRC=$(basename $(3))_drc.rpt \
-	ZTS_ECO_LOG=$(basename $(3))_route.log FILL_CELLS="$(FLOW_FILL)" \
+	FILL_CELLS="$(FLOW_FILL)" \
 	$(OPENROAD_BATCH) -log $(basename $(3))_route.log flow/eco_route.tcl > $(basename $(3))_route.out 2>&1
 endef
 
