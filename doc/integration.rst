@@ -99,7 +99,7 @@ the edges given below.
 
 The pins are placed by interface, as the table shows. Positions are the
 span of the pin centres along the edge, measured from the origin in the
-release run flow-13.
+release run flow-14.
 
 ============= ============================================== ===== ========================
 Edge          Ports                                          Layer Span along the edge (um)
@@ -158,18 +158,18 @@ register's arrival over the mean.
 ========= ====== ========================= ======================
 Clock     Corner Mean arrival (ps)         Latest over mean (ps)
 ========= ====== ========================= ======================
-``clk``   SS     351.6                     43.2
-``clk``   TT     255.4                     36.0
-``clk``   FF     201.0                     32.7
-``hclk``  SS     86.2                      10.0
-``hclk``  TT     62.7                      9.0
-``hclk``  FF     50.0                      8.8
+``clk``   SS     349.6                     41.8
+``clk``   TT     254.0                     36.2
+``clk``   FF     200.0                     33.4
+``hclk``  SS     86.6                      9.7
+``hclk``  TT     63.0                      8.8
+``hclk``  FF     50.3                      8.5
 ========= ====== ========================= ======================
 
-Within the core domain the register arrivals spread over 72.8 ps at SS,
-58.5 ps at TT and 51.5 ps at FF (``make check-clocks`` on sign-off's
+Within the core domain the register arrivals spread over 72.6 ps at SS,
+60.1 ps at TT and 53.7 ps at FF (``make check-clocks`` on sign-off's
 extraction), against a limit of 80 ps, and the registers of the ``rast_``,
-``dt_`` and ``l2_`` ports lie within 11.6 ps of their mean at SS.
+``dt_`` and ``l2_`` ports lie within 11.0 ps of their mean at SS.
 
 4.6 Timing at the ports
 -----------------------
@@ -219,14 +219,14 @@ release run.
 =================================== =================================================== ===================
 File                                Contents                                            Size (bytes)
 =================================== =================================================== ===================
-``zts.gds``                         Layout with fill, the platform's layer map          125,987,468
+``zts.gds``                         Layout with fill, the platform's layer map          127,039,098
 ``zts.lef``                         Abstract: outline, pins, supply pins, obstructions  95,942
 ``zts_SS.lib``, ``_TT``, ``_FF``    Timing models in function mode, one a corner        about 280,000 each
-``zts.v``                           Netlist of the final layout                         14,460,287
-``zts.pg.v``                        Netlist with supply connections                     19,392,491
-``zts_SS.spef``, ``_TT``, ``_FF``   Sign-off's extraction of the final layout           154,305,849 each
+``zts.v``                           Netlist of the final layout                         14,457,360
+``zts.pg.v``                        Netlist with supply connections                     19,388,850
+``zts_SS.spef``, ``_TT``, ``_FF``   Sign-off's extraction of the final layout           155,972,541 each
 ``zts_func.sdc``, ``zts_shift.sdc`` Constraints of each mode, as sign-off reads them    5,426 and 5,394
-``zts_rules.rpt``                   Rule check of the final layout                      281
+``zts_rules.rpt``                   Rule check of the final layout                      287
 ``MANIFEST.txt``, ``README.txt``    File list with sizes and SHA-256, notes             \-
 =================================== =================================================== ===================
 

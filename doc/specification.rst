@@ -944,7 +944,14 @@ Trunks, from the root to the last buffer or gate ahead of the registers,
 route on M6 and M7, and leaf nets on any signal layer. Global routing does
 not hold every trunk to its layer range, so after it each trunk guide below
 M6 is moved to M6 (runs along x) or M7 (runs along y), with a full via
-stack kept at each pin.
+stack kept at each pin. The detailed router takes no layer range for one
+net, so the trunks are routed before the other nets, alone, with M2 to M5
+blocked outside a window of 0.9 um round each of their pins, in three
+passes in the route stage and one in each ECO round; they are then held as
+fixed metal while the other nets are routed, and made ordinary nets again
+afterwards. The router still steps down to M5 inside other trunks' pin
+windows, so the rule is not met yet: 2,136 shapes on 124 trunk nets
+in release run flow-14.
 
 Clock gates are ``zts_clock_gate`` instances (an ICG cell with a test
 enable) on registers that hold for many cycles: the tracker entries, the
@@ -1022,4 +1029,5 @@ layout, and its crossing and structure findings were reserved port fields
 and the register handshake, listed in the sign-off configuration. A later
 change to the RTL needs a reason from a report, a review finding or a
 failing test, and is recorded here with it. The release runs flow-11
-(release 1.0) and flow-13 (release 1.1) were made on the same RTL.
+(release 1.0), flow-13 (release 1.1) and flow-14 (release 1.2) were made on
+the same RTL.

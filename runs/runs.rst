@@ -48,6 +48,8 @@ flow-13  1b3c565   cts          +0.3     0          -1.6    \-       \-    80460
 flow-13  1b3c565   route        -44.4    \-         +1.0    0        0     \-     \-
 flow-13  1b3c565   eco          -22.0    -22        +5.6    0        0     80946  59.0 %
 flow-13  ea7d69c   final        +7.9     0          +0.1    0        0     80950  59.0 %
+flow-14  934b364   route        -49.9    \-         +2.0    0        0     \-     \-
+flow-14  5688968   final        +13.8    0          +0.3    0        0     80907  59.0 %
 ======== ========= ============ ======== ========== ======= ======== ===== ====== =======
 
 Runs flow-01 to flow-03 used RTL from the working tree on top of commit
@@ -105,3 +107,11 @@ round), and its final row the release's layout after the second round, on
 sign-off's extraction. The trial of clock gates at the leaves, judged on
 flow-11's placed database before the run and not carried, is in the same
 record.
+
+Run flow-14 routes the clock trunks first and holds them while the other
+nets are routed (flow-14.rst). It continued flow-13's build in its release
+clone from the route stage, whose trunk passes were taken through five
+commits (3e8de2c to 934b364) and whose ECO routing through one more
+(5688968); the stages before routing kept flow-13's databases. Its route
+row is sign-off's extraction of the routed database as the first ECO round
+read it, and its final row the release's layout on sign-off's extraction.
