@@ -31,6 +31,7 @@ GUIDES = "zts_trunk_guides"
 WIRE = "zts_trunk_wire"
 TRUNK_LAYERS = ("M6", "M7")
 REACH = 1000  # dbu: the via stack at a pin, as the rule check allows it
+STACK_LAYER = "M5"
 TREE_CELL = re.compile(r"^(BUF|INV|CKINV|HB|ICG)")
 
 
@@ -348,6 +349,44 @@ def strays(net):
     return count
 
 
+def pin_boxes_of(net):
+    boxes = [iterm.getBBox() for iterm in net.getITerms()]
+    for bterm in net.getBTerms():
+        for bpin in bterm.getBPins():
+            boxes.extend(bpin.getBoxes())
+    return boxes
+
+
+def rect_key(rect):
+    return (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+
+
+def near(box, pin):
+    return box[0] < pin.xMax() + REACH and box[2] > pin.xMin() - REACH and \
+        box[1] < pin.yMax() + REACH and box[3] > pin.yMin() - REACH
+
+
+def stack_footprint(net):
+    """The net's M5 metal at its pins (within REACH), as boxes, and the pins
+    where it has none: the room that its via stacks took in the last pass."""
+    pins = pin_boxes_of(net)
+    boxes = []
+    for shape in wire_boxes(net.getWire()):
+        if shape[0] == "rect":
+            _, layer, x0, y0, x1, y1 = shape
+            if layer.getName() == STACK_LAYER:
+                boxes.append((x0, y0, x1, y1))
+        else:
+            _, via, x, y = shape
+            for box in via.getBoxes():
+                layer = box.getTechLayer()
+                if layer is not None and layer.getName() == STACK_LAYER:
+                    boxes.append((box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y))
+    boxes = [b for b in boxes if any(near(b, p) for p in pins)]
+    bare = {rect_key(p) for p in pins if not any(near(b, p) for b in boxes)}
+    return boxes, bare
+
+
 def clear_access_points():
     """Removes the router's pin access data from the database.
 
@@ -383,8 +422,10 @@ for net in trunks:
     if odb.dbBoolProperty_find(net, HOLD):
         unhold(net)
 rerouted = 0
+footprints = {}
 for net in trunks:
     if net.getWire() is not None and list(net.getGuides()) and strays(net):
+        footprints[net.getName()] = stack_footprint(net)
         odb.dbWire_destroy(net.getWire())
         rerouted += 1
 routed = [net for net in trunks if net.getWire() is not None]
@@ -424,7 +465,18 @@ print(f"[INFO FLW-0941] Pass {trunk_pass}: {len(trunks)} trunk nets, {len(unrout
 # ninth iteration and was stopped. So the windows stay at 0.9 um, within
 # the product's allowance for the via stack, and further passes route the
 # strays again with the windows of their own pins only.
+#
+# Those passes took the strays only from 1,736 to 1,509 shapes (flow-14):
+# every stray of a pass lay in the window of another net of the same pass
+# (1,971 such pairs among 143 nets), and M2 to M5 blockage windows can't be
+# kept to one net. V5 blocked outside 0.5 um of each pin as well left 1,395
+# shapes on 164 nets, the stray V5 cuts spread evenly over 0 to 0.5 um from
+# other nets' pins. A later pass therefore opens M5, which every excursion
+# below M6 crosses, only where the net's own via stacks stood in the last
+# pass (its M5 metal within REACH of its pins), FOOTPRINT_MARGIN round it;
+# a pin that had no such metal keeps its 0.9 um window.
 WINDOWS = {"M2": 900, "M3": 900, "M4": 900, "M5": 900}
+FOOTPRINT_MARGIN = int(os.environ.get("ZTS_FOOTPRINT_MARGIN", "100"))
 
 
 def complement(windows, x0, y0, x1, y1):
@@ -455,41 +507,77 @@ def complement(windows, x0, y0, x1, y1):
 
 
 blockages = []
+failed = set()
 if unrouted:
-    pin_boxes = []
+    # Layer -> windows (x0, y0, x1, y1) where the layer stays open.
+    open_boxes = {name: [] for name in WINDOWS}
+    pin_count = 0
     for net in unrouted:
-        pin_boxes.extend(iterm.getBBox() for iterm in net.getITerms())
-        for bterm in net.getBTerms():
-            for bpin in bterm.getBPins():
-                pin_boxes.extend(bpin.getBoxes())
+        boxes, bare = footprints.get(net.getName(), (None, None))
+        for pin in pin_boxes_of(net):
+            pin_count += 1
+            for name, margin in WINDOWS.items():
+                if name == STACK_LAYER and boxes is not None and rect_key(pin) not in bare:
+                    continue
+                open_boxes[name].append((pin.xMin() - margin, pin.yMin() - margin,
+                                         pin.xMax() + margin, pin.yMax() + margin))
+        # The layers below keep the footprint open too, since a stack that
+        # stood up to REACH from its pin can reach past the pin's window.
+        for b in boxes or []:
+            for name in WINDOWS:
+                open_boxes[name].append((b[0] - FOOTPRINT_MARGIN, b[1] - FOOTPRINT_MARGIN,
+                                         b[2] + FOOTPRINT_MARGIN, b[3] + FOOTPRINT_MARGIN))
     die = block.getDieArea()
     die_area = die.dx() * die.dy()
     tech_db = block.getDb().getTech()
     shares = []
-    for margin in sorted(set(WINDOWS.values())):
-        windows = [(b.xMin() - margin, b.yMin() - margin, b.xMax() + margin, b.yMax() + margin)
-                   for b in pin_boxes]
-        rects = complement(windows, die.xMin(), die.yMin(), die.xMax(), die.yMax())
-        area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in rects)
-        if not rects or area >= die_area:
-            fail(f"blockage of {len(rects)} rectangles covers {area} of {die_area}")
-        for name, layer_margin in WINDOWS.items():
-            if layer_margin != margin:
-                continue
-            layer = tech_db.findLayer(name)
-            for r in rects:
-                blockages.append(odb.dbObstruction_create(block, layer, *r))
-            shares.append(f"{name} {100.0 * area / die_area:.1f}%")
-    print(f"[INFO FLW-0943] Blocked outside {len(pin_boxes)} pin windows: {', '.join(shares)} "
-          f"of the die.")
+    done = {}
+    for name, windows in open_boxes.items():
+        key = tuple(sorted(windows))
+        if key not in done:
+            rects = complement(windows, die.xMin(), die.yMin(), die.xMax(), die.yMax())
+            area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in rects)
+            if not rects or area >= die_area:
+                fail(f"blockage of {len(rects)} rectangles covers {area} of {die_area}")
+            done[key] = (rects, area)
+        rects, area = done[key]
+        layer = tech_db.findLayer(name)
+        for r in rects:
+            blockages.append(odb.dbObstruction_create(block, layer, *r))
+        shares.append(f"{name} {100.0 * area / die_area:.1f}%")
+    stacked = sum(1 for net in unrouted if net.getName() in footprints)
+    print(f"[INFO FLW-0943] Blocked outside {pin_count} pin windows: {', '.join(shares)} "
+          f"of the die; {STACK_LAYER} open only at the last pass's via stacks on {stacked} nets.")
     clear_access_points()
     design.evalTclString(f"detailed_route -output_drc {os.environ['ZTS_DRC']} -verbose 1")
     # Held trunks are fixed metal to every later routing, which can't mend
-    # a rule violation on them.
+    # a rule violation on them. A net of this pass that a violation names
+    # loses its wire instead: the next pass routes it again with the
+    # windows of its own pins, and after the last pass the main routing
+    # routes it with the other nets.
+    unrouted_names = {net.getName() for net in unrouted}
+    markers = 0
+    failed = set()
     with open(os.environ["ZTS_DRC"]) as report:
-        markers = sum(1 for line in report if line.startswith("violation type"))
-    if markers:
+        for line in report:
+            if line.startswith("violation type"):
+                markers += 1
+            elif line.strip().startswith("srcs:"):
+                named = {word[4:] for word in line.split() if word.startswith("net:")}
+                named &= unrouted_names
+                if not named:
+                    fail(f"a rule violation of the trunk pass names no net of the pass: {line.strip()}")
+                failed |= named
+    if markers and not failed:
         fail(f"{markers} rule violations left by the trunk pass, in {os.environ['ZTS_DRC']}")
+    for name in sorted(failed):
+        net = block.findNet(name)
+        if net is None:
+            fail(f"no net {name} of the trunk pass's rule violations")
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        print(f"[WARNING FLW-0948] Pass {trunk_pass}: trunk net {name} left without a wire "
+              f"after {markers} rule violations of the pass.")
 for blockage in blockages:
     odb.dbObstruction_destroy(blockage)
 if unrouted:
@@ -507,9 +595,11 @@ if restored != guide_count:
     fail(f"{restored} of {guide_count} guides made again")
 for net in routed:
     restore_wire(net)
-missing = [net.getName() for net in unrouted if net.getWire() is None]
+missing = [net.getName() for net in unrouted if net.getWire() is None and net.getName() not in failed]
 if missing:
     fail(f"{len(missing)} trunk nets without wires after the trunk pass, first {missing[0]}")
+unrouted = [net for net in unrouted if net.getWire() is not None]
+trunks = [net for net in trunks if net.getWire() is not None]
 left = {net.getName(): strays(net) for net in trunks}
 left = {name: count for name, count in left.items() if count}
 boxes += hold(unrouted)

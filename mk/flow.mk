@@ -112,9 +112,9 @@ OPENROAD_PYTHON = openroad -python -no_splash -exit
 
 # $(1) database it reads, $(2) database it writes, $(3) log name, $(4) the
 # last pass: the trunk passes. A second and third pass route again the
-# trunks that still stray below M6 away from their pins, with blockage
-# windows of their own pins only; in flow-14 they took the route stage's
-# strays from 1,736 to 1,509, 10 and 3%, so the ECO rounds make one pass.
+# trunks that still stray below M6 away from their pins, with M5 open only
+# where their own via stacks stood in the pass before. A pass with no
+# stray to route only reads and writes the database.
 define flow_trunks
 	ZTS_THREADS=$(FLOW_THREADS) ZTS_DB=$(1) ZTS_OUT=$(2) ZTS_DRC=$(FLOW_BUILD)/$(3)_drc.rpt ZTS_TRUNK_PASS=1 \
 	$(OPENROAD_PYTHON) flow/trunk_route.py > $(FLOW_BUILD)/$(3).out 2>&1 && \
@@ -147,7 +147,7 @@ define flow_eco
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 FILL_CELLS="$(FLOW_FILL)" \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(OPENROAD_BATCH) -log $(basename $(3)).log flow/eco.tcl > $(basename $(3)).out 2>&1 && \
-	$(call flow_trunks,$(basename $(3))_grt.odb,$(basename $(3))_held.odb,eco$(1)_trunks,1) && \
+	$(call flow_trunks,$(basename $(3))_grt.odb,$(basename $(3))_held.odb,eco$(1)_trunks,3) && \
 	ZTS_DB=$(basename $(3))_held.odb ZTS_ECO_DB=$(3) ZTS_ECO_DRC=$(basename $(3))_drc.rpt \
 	FILL_CELLS="$(FLOW_FILL)" \
 	$(OPENROAD_BATCH) -log $(basename $(3))_route.log flow/eco_route.tcl > $(basename $(3))_route.out 2>&1
