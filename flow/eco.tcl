@@ -30,7 +30,6 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_A
 # free, so that the shift paths are repaired as well.
 set ::clock_tree_built 1
 set ::zts_scan_free 0
-source $::env(ZTS_ROOT)/constraints/zts_func.sdc
 source [file join [file dirname [info script]] parasitics.tcl]
 # The layers and derates of the global route, which the incremental route
 # must repeat (GRT-0116 with the stock derates on M6 and M7).
@@ -44,6 +43,12 @@ foreach {corner name} {slow SS fast FF} {
     read_spef -corner $corner $spef
     sta::set_path_divider /
 }
+# The port budgets take as reference the register nearest the mean clock
+# arrival when the constraints are read, so they are read once the
+# extraction is: read before it, the input delays of dt_token_ready stood
+# on a register clocked 6.2 ps later at FF than the one sign-off chose,
+# and the round read 6.4 ps of hold where sign-off read 0.25 ps (flow-14).
+source $::env(ZTS_ROOT)/constraints/zts_func.sdc
 
 # Worst setup and hold slack over both corners, in ps.
 proc zts_slack {kind} {
@@ -128,6 +133,46 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 25 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 utl::info FLW 994 [format "After setup repair: setup %.1f ps." [zts_slack setup]]
 
+# Endpoints under 10 ps of hold at FF get a buffer of their own (BUFx2,
+# about 13 ps at FF and 30 ps at SS) ahead of the pin where setup at SS has
+# 40 ps for it, before repair_timing: the first round does so on port
+# paths, the second on every path. In flow-14 the worst hold at FF was
+# 0.25 ps on dt_token_ready to u_release.out0[24] (+56 ps of setup at SS);
+# left to repair_timing with the port reference read after the extraction, that
+# path got an HB4xp67 and setup went to -1.7 ps. A top level that times the
+# block flat reads hold inside a block a few ps worse than the block alone.
+proc zts_hold_margin {round ports_only} {
+    # A search frees the paths of the search before, so the endpoint pins
+    # are read first.
+    set candidates {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max 10 \
+            -group_path_count 200 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} continue
+        if {$ports_only && ![get_property [get_property $path startpoint] is_port]} continue
+        lappend candidates $pin [get_property $path slack]
+    }
+    set pins {}
+    foreach {pin hold} $candidates {
+        set setup ""
+        foreach late [find_timing_paths -to $pin -path_delay max -corner slow] {
+            set setup [get_property $late slack]
+        }
+        if {$setup eq "" || $setup < 40} continue
+        dict set pins [get_full_name $pin] [list $pin $hold $setup]
+    }
+    set count 0
+    dict for {name entry} $pins {
+        lassign $entry pin hold setup
+        utl::info FLW 996 [format "Hold margin at %s: hold %.1f ps at FF, setup %.1f ps at SS." \
+            $name $hold $setup]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+            -buffer_name eco${round}_hold_margin_$count -net_name eco${round}_hold_margin_net_$count
+        incr count
+    }
+    utl::info FLW 993 "Hold margin: $count buffers ahead of register pins under 10 ps at FF."
+}
+
 # The routed layout of flow-11 read +1.0 ps of hold at worst on sign-off's
 # extraction. At a 20 ps margin this round added 4,671 hold buffers, and
 # routing them again cost 70 ps of setup; at 5 ps, two port paths ended
@@ -137,6 +182,7 @@ utl::info FLW 994 [format "After setup repair: setup %.1f ps." [zts_slack setup]
 # free the shift paths to scan-enable pins already miss setup at the core
 # period and the repair then guards setup no better than that.
 unset_case_analysis [get_ports scan_en]
+zts_hold_margin $eco_round [expr {$eco_round == 1}]
 set hold_margin [expr {$eco_round == 1 ? 10 : 0}]
 repair_timing -hold -hold_margin $hold_margin
 
