@@ -513,17 +513,17 @@ if unrouted:
     open_boxes = {name: [] for name in WINDOWS}
     pin_count = 0
     for net in unrouted:
-        boxes, bare = footprints.get(net.getName(), (None, None))
+        stack, bare = footprints.get(net.getName(), (None, None))
         for pin in pin_boxes_of(net):
             pin_count += 1
             for name, margin in WINDOWS.items():
-                if name == STACK_LAYER and boxes is not None and rect_key(pin) not in bare:
+                if name == STACK_LAYER and stack is not None and rect_key(pin) not in bare:
                     continue
                 open_boxes[name].append((pin.xMin() - margin, pin.yMin() - margin,
                                          pin.xMax() + margin, pin.yMax() + margin))
         # The layers below keep the footprint open too, since a stack that
         # stood up to REACH from its pin can reach past the pin's window.
-        for b in boxes or []:
+        for b in stack or []:
             for name in WINDOWS:
                 open_boxes[name].append((b[0] - FOOTPRINT_MARGIN, b[1] - FOOTPRINT_MARGIN,
                                          b[2] + FOOTPRINT_MARGIN, b[3] + FOOTPRINT_MARGIN))
