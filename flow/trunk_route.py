@@ -382,9 +382,16 @@ def stack_footprint(net):
                 layer = box.getTechLayer()
                 if layer is not None and layer.getName() == STACK_LAYER:
                     boxes.append((box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y))
-    boxes = [b for b in boxes if any(near(b, p) for p in pins)]
-    bare = {rect_key(p) for p in pins if not any(near(b, p) for b in boxes)}
-    return boxes, bare
+    # Each box is cut to the reach of the pin it lies by: a long M5 run
+    # that starts at a pin would open the whole run.
+    clipped = []
+    for b in boxes:
+        for p in pins:
+            if near(b, p):
+                clipped.append((max(b[0], p.xMin() - REACH), max(b[1], p.yMin() - REACH),
+                                min(b[2], p.xMax() + REACH), min(b[3], p.yMax() + REACH)))
+    bare = {rect_key(p) for p in pins if not any(near(b, p) for b in clipped)}
+    return clipped, bare
 
 
 def clear_access_points():
@@ -473,10 +480,13 @@ print(f"[INFO FLW-0941] Pass {trunk_pass}: {len(trunks)} trunk nets, {len(unrout
 # shapes on 164 nets, the stray V5 cuts spread evenly over 0 to 0.5 um from
 # other nets' pins. A later pass therefore opens M5, which every excursion
 # below M6 crosses, only where the net's own via stacks stood in the last
-# pass (its M5 metal within REACH of its pins), FOOTPRINT_MARGIN round it;
-# a pin that had no such metal keeps its 0.9 um window.
+# pass (its M5 metal within REACH of its pins, cut to that reach),
+# FOOTPRINT_MARGIN round it. A pin that had no such metal gets a window of
+# BARE_MARGIN on M5: in a trial with 0.9 um there, 92 of the 242 stray V5
+# cuts that the pass left lay in such windows of other nets.
 WINDOWS = {"M2": 900, "M3": 900, "M4": 900, "M5": 900}
-FOOTPRINT_MARGIN = int(os.environ.get("ZTS_FOOTPRINT_MARGIN", "100"))
+FOOTPRINT_MARGIN = 100
+BARE_MARGIN = 500
 
 
 def complement(windows, x0, y0, x1, y1):
@@ -517,8 +527,10 @@ if unrouted:
         for pin in pin_boxes_of(net):
             pin_count += 1
             for name, margin in WINDOWS.items():
-                if name == STACK_LAYER and stack is not None and rect_key(pin) not in bare:
-                    continue
+                if name == STACK_LAYER and stack is not None:
+                    if rect_key(pin) not in bare:
+                        continue
+                    margin = BARE_MARGIN
                 open_boxes[name].append((pin.xMin() - margin, pin.yMin() - margin,
                                          pin.xMax() + margin, pin.yMax() + margin))
         # The layers below keep the footprint open too, since a stack that
