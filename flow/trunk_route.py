@@ -328,25 +328,7 @@ def unhold(net):
 def strays(net):
     """Shapes of the net below M6, other than V6 cuts, more than REACH from
     every pin of the net: the product's rule, as the rule check reads it."""
-    pins = [iterm.getBBox() for iterm in net.getITerms()]
-    for bterm in net.getBTerms():
-        for bpin in bterm.getBPins():
-            pins.extend(bpin.getBoxes())
-    count = 0
-    for shape in wire_boxes(net.getWire()):
-        if shape[0] == "rect":
-            _, layer, x0, y0, x1, y1 = shape
-            if layer.getName() in TRUNK_LAYERS:
-                continue
-        else:
-            _, via, x0, y0 = shape
-            x1, y1 = x0, y0
-            if via.getBottomLayer().getName() in TRUNK_LAYERS:
-                continue
-        if not any(x0 < p.xMax() + REACH and x1 > p.xMin() - REACH and
-                   y0 < p.yMax() + REACH and y1 > p.yMin() - REACH for p in pins):
-            count += 1
-    return count
+    return len(stray_boxes(net))
 
 
 def pin_boxes_of(net):
@@ -394,6 +376,25 @@ def stack_footprint(net):
     return clipped, bare
 
 
+def stray_boxes(net):
+    """The boxes of the shapes that strays() counts."""
+    pins = pin_boxes_of(net)
+    found = []
+    for shape in wire_boxes(net.getWire()):
+        if shape[0] == "rect":
+            _, layer, x0, y0, x1, y1 = shape
+            if layer.getName() in TRUNK_LAYERS:
+                continue
+        else:
+            _, via, x0, y0 = shape
+            x1, y1 = x0, y0
+            if via.getBottomLayer().getName() in TRUNK_LAYERS:
+                continue
+        if not any(near((x0, y0, x1, y1), p) for p in pins):
+            found.append((x0, y0, x1, y1))
+    return found
+
+
 def clear_access_points():
     """Removes the router's pin access data from the database.
 
@@ -416,49 +417,6 @@ def clear_access_points():
 # ----------------------------------------------------------------------------
 # Route the trunks alone
 # ----------------------------------------------------------------------------
-
-# A pass first ends the hold of an earlier pass, and a trunk whose wire
-# strays below M6 away from its pins loses the wire, to be routed again.
-# Trunk nets that have wires are then held. If some have none, the other
-# nets are set aside for the session: those with wires are held as fixed
-# metal like the trunks, those without are taken off their pins, and both
-# lose their guides, so that the router routes nothing but the trunks. All
-# get their pins, wires and guides back afterwards.
-trunk_pass = int(os.environ.get("ZTS_TRUNK_PASS", "1"))
-for net in trunks:
-    if odb.dbBoolProperty_find(net, HOLD):
-        unhold(net)
-rerouted = 0
-footprints = {}
-for net in trunks:
-    if net.getWire() is not None and list(net.getGuides()) and strays(net):
-        footprints[net.getName()] = stack_footprint(net)
-        odb.dbWire_destroy(net.getWire())
-        rerouted += 1
-routed = [net for net in trunks if net.getWire() is not None]
-unrouted = [net for net in trunks if net.getWire() is None]
-boxes = hold(routed)
-fixed = []
-skipped = []
-guide_count = 0
-if unrouted:
-    for net in block.getNets():
-        if net.getName() in trunk_names or net.getSigType() in ("POWER", "GROUND"):
-            continue
-        if net.getWire() is not None:
-            text = wire_text(net.getWire())
-            _, guides = fix(net)
-            fixed.append((net, guides, text))
-        else:
-            guides = take_guides(net)
-            iterms = list(net.getITerms())
-            for iterm in iterms:
-                iterm.disconnect()
-            skipped.append((net, guides, iterms))
-        guide_count += len(guides)
-print(f"[INFO FLW-0941] Pass {trunk_pass}: {len(trunks)} trunk nets, {len(unrouted)} to route "
-      f"({rerouted} of them strayed below M6); {len(fixed)} other nets held and "
-      f"{len(skipped)} without wires set aside ({guide_count} guides).")
 
 # Routed alone on guides held to M6 and M7, the trunks still took 4,947
 # shapes below M6 on 224 nets (flow-13's global route): short M5 jogs with
@@ -487,6 +445,86 @@ print(f"[INFO FLW-0941] Pass {trunk_pass}: {len(trunks)} trunk nets, {len(unrout
 WINDOWS = {"M2": 900, "M3": 900, "M4": 900, "M5": 900}
 FOOTPRINT_MARGIN = 100
 BARE_MARGIN = 500
+
+
+# A pass first ends the hold of an earlier pass, and a trunk whose wire
+# strays below M6 away from its pins loses the wire, to be routed again.
+# Trunk nets that have wires are then held. If some have none, the other
+# nets are set aside for the session: those with wires are held as fixed
+# metal like the trunks, those without are taken off their pins, and both
+# lose their guides, so that the router routes nothing but the trunks. All
+# get their pins, wires and guides back afterwards.
+trunk_pass = int(os.environ.get("ZTS_TRUNK_PASS", "1"))
+for net in trunks:
+    if odb.dbBoolProperty_find(net, HOLD):
+        unhold(net)
+rerouted = 0
+footprints = {}
+# A stray of one net lies in the open room of another net routed in the same
+# pass (section 2 of run flow-15's record), so a later pass routes only
+# strays whose stray shapes lie in no other chosen net's room: its pin
+# windows and footprints. The others keep their wires for the next pass.
+# In a trial on flow-15's third pass, 15 of 62 strays so chosen took 3.8
+# minutes and 11 came out clean; routed all together, the 75 of the third
+# pass took the strays only from 810 to 772 shapes.
+candidates = [net for net in trunks
+              if net.getWire() is not None and list(net.getGuides()) and strays(net)]
+room = {}
+stray_shapes = {}
+for net in candidates:
+    footprints[net.getName()] = stack_footprint(net)
+    stack, bare = footprints[net.getName()]
+    room[net.getName()] = [(p.xMin() - 900, p.yMin() - 900, p.xMax() + 900, p.yMax() + 900)
+                           for p in pin_boxes_of(net)] + \
+        [(b[0] - FOOTPRINT_MARGIN, b[1] - FOOTPRINT_MARGIN, b[2] + FOOTPRINT_MARGIN,
+          b[3] + FOOTPRINT_MARGIN) for b in stack]
+    stray_shapes[net.getName()] = stray_boxes(net)
+conflicts = {name: set() for name in room}
+for a in room:
+    for b in room:
+        if a != b and any(s[0] < w[2] and s[2] > w[0] and s[1] < w[3] and s[3] > w[1]
+                          for s in stray_shapes[a] for w in room[b]):
+            conflicts[a].add(b)
+            conflicts[b].add(a)
+chosen = set()
+for name in sorted(conflicts, key=lambda n: (len(conflicts[n]), n)):
+    if not conflicts[name] & chosen:
+        chosen.add(name)
+for net in candidates:
+    if net.getName() in chosen:
+        odb.dbWire_destroy(net.getWire())
+        rerouted += 1
+    else:
+        del footprints[net.getName()]
+if candidates:
+    print(f"[INFO FLW-0949] Pass {trunk_pass}: {len(chosen)} of {len(candidates)} strays routed "
+          f"again, none with a stray shape in another's room "
+          f"({sum(len(c) for c in conflicts.values()) // 2} such pairs).")
+routed = [net for net in trunks if net.getWire() is not None]
+unrouted = [net for net in trunks if net.getWire() is None]
+boxes = hold(routed)
+fixed = []
+skipped = []
+guide_count = 0
+if unrouted:
+    for net in block.getNets():
+        if net.getName() in trunk_names or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if net.getWire() is not None:
+            text = wire_text(net.getWire())
+            _, guides = fix(net)
+            fixed.append((net, guides, text))
+        else:
+            guides = take_guides(net)
+            iterms = list(net.getITerms())
+            for iterm in iterms:
+                iterm.disconnect()
+            skipped.append((net, guides, iterms))
+        guide_count += len(guides)
+print(f"[INFO FLW-0941] Pass {trunk_pass}: {len(trunks)} trunk nets, {len(unrouted)} to route "
+      f"({rerouted} of them strayed below M6); {len(fixed)} other nets held and "
+      f"{len(skipped)} without wires set aside ({guide_count} guides).")
+
 
 
 def complement(windows, x0, y0, x1, y1):

@@ -111,21 +111,22 @@ groute: cts
 OPENROAD_PYTHON = openroad -python -no_splash -exit
 
 # $(1) database it reads, $(2) database it writes, $(3) log name, $(4) the
-# last pass: the trunk passes. A second and third pass route again the
-# trunks that still stray below M6 away from their pins, with M5 open only
-# where their own via stacks stood in the pass before. A pass with no
-# stray to route only reads and writes the database.
+# last pass: the trunk passes. Later passes route again trunks that still
+# stray below M6 away from their pins, a set at a time whose strays lie in
+# no other's room, with M5 open only where their own via stacks stood in
+# the pass before. They stop once no trunk strays.
 define flow_trunks
 	ZTS_THREADS=$(FLOW_THREADS) ZTS_DB=$(1) ZTS_OUT=$(2) ZTS_DRC=$(FLOW_BUILD)/$(3)_drc.rpt ZTS_TRUNK_PASS=1 \
 	$(OPENROAD_PYTHON) flow/trunk_route.py > $(FLOW_BUILD)/$(3).out 2>&1 && \
 	for pass in $$(seq 2 $(4)); do \
+	    grep -a 'FLW-0942' $(FLOW_BUILD)/$(3).out | tail -1 | grep -q '; 0 shapes below M6' && break; \
 	    ZTS_THREADS=$(FLOW_THREADS) ZTS_DB=$(2) ZTS_OUT=$(2) ZTS_DRC=$(FLOW_BUILD)/$(3)_drc.rpt ZTS_TRUNK_PASS=$$pass \
 	    $(OPENROAD_PYTHON) flow/trunk_route.py >> $(FLOW_BUILD)/$(3).out 2>&1 || exit 1; done
 endef
 
 route: groute
 	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),groute,$(FLOW_BUILD)/routed.odb, \
-	    $(call flow_trunks,$(FLOW_BUILD)/grouted.odb,$(FLOW_RESULTS)/5_1_grt.odb,trunks,3) && \
+	    $(call flow_trunks,$(FLOW_BUILD)/grouted.odb,$(FLOW_RESULTS)/5_1_grt.odb,trunks,12) && \
 	    $(ORFS) POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/trunk_release.tcl \
 	        do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	    cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb && \
@@ -147,7 +148,7 @@ define flow_eco
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 FILL_CELLS="$(FLOW_FILL)" \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(OPENROAD_BATCH) -log $(basename $(3)).log flow/eco.tcl > $(basename $(3)).out 2>&1 && \
-	$(call flow_trunks,$(basename $(3))_grt.odb,$(basename $(3))_held.odb,eco$(1)_trunks,3) && \
+	$(call flow_trunks,$(basename $(3))_grt.odb,$(basename $(3))_held.odb,eco$(1)_trunks,12) && \
 	ZTS_DB=$(basename $(3))_held.odb ZTS_ECO_DB=$(3) ZTS_ECO_DRC=$(basename $(3))_drc.rpt \
 	FILL_CELLS="$(FLOW_FILL)" \
 	$(OPENROAD_BATCH) -log $(basename $(3))_route.log flow/eco_route.tcl > $(basename $(3))_route.out 2>&1
