@@ -138,7 +138,10 @@ FLOW_FILL = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 
 
 
 # $(1) round, $(2) database it reads, $(3) database it writes: the sign-off
-# extraction of the database, then the repair round on it.
+# extraction of the database, then the repair round on it. A trunk pass of
+# an ECO round holds every other routed net as fixed metal, about 7 minutes
+# a pass, so the first round makes up to six and the second, which leaves
+# the tree alone, one.
 define flow_eco
 	sed -e 's|build/flow/final.odb|$(2)|' signoff/zts.toml > $(FLOW_BUILD)/eco$(1)-input.toml && \
 	signoff run $(FLOW_BUILD)/eco$(1)-input.toml --only parasitics --out $(FLOW_BUILD)/eco$(1)-signoff -j $(FLOW_THREADS) \
@@ -148,7 +151,7 @@ define flow_eco
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 FILL_CELLS="$(FLOW_FILL)" \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(OPENROAD_BATCH) -log $(basename $(3)).log flow/eco.tcl > $(basename $(3)).out 2>&1 && \
-	$(call flow_trunks,$(basename $(3))_grt.odb,$(basename $(3))_held.odb,eco$(1)_trunks,12) && \
+	$(call flow_trunks,$(basename $(3))_grt.odb,$(basename $(3))_held.odb,eco$(1)_trunks,$(if $(filter 1,$(1)),6,1)) && \
 	ZTS_DB=$(basename $(3))_held.odb ZTS_ECO_DB=$(3) ZTS_ECO_DRC=$(basename $(3))_drc.rpt \
 	FILL_CELLS="$(FLOW_FILL)" \
 	$(OPENROAD_BATCH) -log $(basename $(3))_route.log flow/eco_route.tcl > $(basename $(3))_route.out 2>&1
