@@ -4,8 +4,11 @@
 
 # trunk_route.py holds each routed trunk net as special wiring while the
 # other nets are routed, and keeps the net's wire as text. Here each held net
-# gets that wire back (in flow-14 the router dropped the wire of a held net),
-# loses the special copy and its guides, and is an ordinary net again.
+# gets that wire back (in flow-14 the router dropped the wire of a held net)
+# and its guides, loses the special copy, and is an ordinary net again. The
+# guides let a trunk pass of a later ECO round route a stray trunk again: in
+# flow-15, released without them, 23 of the first round's 58 stray trunks
+# could not be routed again.
 # Sourced after detailed routing (the route stage's POST_DETAIL_ROUTE_TCL and
 # the repair rounds).
 
@@ -33,6 +36,24 @@ proc zts_set_wire {net text} {
     $encoder end
 }
 
+# The guides from the text of trunk_route.py's hold: per guide 'layer
+# via_layer x0 y0 x1 y1 congested jumper to_term', via_layer '-' for none.
+proc zts_set_guides {net text} {
+    set tech [ord::get_db_tech]
+    set count 0
+    foreach item [split $text ";"] {
+        if {$item eq ""} continue
+        lassign $item layer via x0 y0 x1 y1 congested jumper to_term
+        set via_layer [expr {$via eq "-" ? "NULL" : [$tech findLayer $via]}]
+        set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
+            [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $to_term
+        incr count
+    }
+    return $count
+}
+
 proc zts_release_trunks {} {
     set block [ord::get_db_block]
     set released 0
@@ -44,6 +65,10 @@ proc zts_release_trunks {} {
         zts_set_wire $net [$wire getValue]
         $net destroySWires
         $net clearSpecial
+        set guides [odb::dbStringProperty_find $net zts_trunk_guides]
+        if {$guides eq "NULL"} { utl::error FLW 951 "Held trunk net [$net getName] has no stored guides." }
+        foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+        zts_set_guides $net [$guides getValue]
         foreach name {zts_trunk_hold zts_trunk_wire zts_trunk_guides} {
             foreach kind {Bool String} {
                 set stored [odb::db${kind}Property_find $net $name]
