@@ -99,7 +99,7 @@ the edges given below.
 
 The pins are placed by interface, as the table shows. Positions are the
 span of the pin centres along the edge, measured from the origin in the
-release run flow-14.
+release run flow-15.
 
 ============= ============================================== ===== ========================
 Edge          Ports                                          Layer Span along the edge (um)
@@ -158,18 +158,18 @@ register's arrival over the mean.
 ========= ====== ========================= ======================
 Clock     Corner Mean arrival (ps)         Latest over mean (ps)
 ========= ====== ========================= ======================
-``clk``   SS     349.6                     41.8
-``clk``   TT     254.0                     36.2
-``clk``   FF     200.0                     33.4
-``hclk``  SS     86.6                      9.7
-``hclk``  TT     63.0                      8.8
-``hclk``  FF     50.3                      8.5
+``clk``   SS     349.7                     42.0
+``clk``   TT     254.1                     36.7
+``clk``   FF     200.1                     34.4
+``hclk``  SS     86.7                      10.0
+``hclk``  TT     63.1                      9.1
+``hclk``  FF     50.3                      8.9
 ========= ====== ========================= ======================
 
-Within the core domain the register arrivals spread over 72.6 ps at SS,
-60.1 ps at TT and 53.7 ps at FF (``make check-clocks`` on sign-off's
+Within the core domain the register arrivals spread over 72.4 ps at SS,
+60.3 ps at TT and 54.4 ps at FF (``make check-clocks`` on sign-off's
 extraction), against a limit of 80 ps, and the registers of the ``rast_``,
-``dt_`` and ``l2_`` ports lie within 11.0 ps of their mean at SS.
+``dt_`` and ``l2_`` ports lie within 11.1 ps of their mean at SS.
 
 4.6 Timing at the ports
 -----------------------
@@ -219,14 +219,14 @@ release run.
 =================================== =================================================== ===================
 File                                Contents                                            Size (bytes)
 =================================== =================================================== ===================
-``zts.gds``                         Layout with fill, the platform's layer map          127,039,098
+``zts.gds``                         Layout with fill, the platform's layer map          127,065,922
 ``zts.lef``                         Abstract: outline, pins, supply pins, obstructions  95,942
 ``zts_SS.lib``, ``_TT``, ``_FF``    Timing models in function mode, one a corner        about 280,000 each
-``zts.v``                           Netlist of the final layout                         14,457,360
-``zts.pg.v``                        Netlist with supply connections                     19,388,850
-``zts_SS.spef``, ``_TT``, ``_FF``   Sign-off's extraction of the final layout           155,972,541 each
+``zts.v``                           Netlist of the final layout                         14,462,068
+``zts.pg.v``                        Netlist with supply connections                     19,394,380
+``zts_SS.spef``, ``_TT``, ``_FF``   Sign-off's extraction of the final layout           156,029,696 each
 ``zts_func.sdc``, ``zts_shift.sdc`` Constraints of each mode, as sign-off reads them    5,426 and 5,394
-``zts_rules.rpt``                   Rule check of the final layout                      287
+``zts_rules.rpt``                   Rule check of the final layout                      310
 ``MANIFEST.txt``, ``README.txt``    File list with sizes and SHA-256, notes             \-
 =================================== =================================================== ===================
 
@@ -239,6 +239,11 @@ The views carry the caveats below.
 - The models keep the late clock-to-output only, so output hold at the top
   level reads 6 to 28 ps better than the block's own timing. The top level
   needs a hold margin of that size on the block's outputs.
+- Hold inside the block is met by 9.6 ps at least at FF in the release
+  run (the port path from ``dt_token_ready`` to ``u_release.out1[10]``):
+  the last ECO round gives endpoints under 10 ps a buffer of its own where
+  setup has room. Flat timing at a top level can read hold inside a block
+  a few ps worse than the block alone.
 - Sign-off extracts ASAP7 with one set of resistances and capacitances, so
   the SPEF of the three corners are the same file.
 - The abstract was read back and compared with the layout, but no top-level

@@ -938,7 +938,13 @@ ECO round on the routed layout splits and balances the leaves once more on
 sign-off's extraction, repairs setup by sizing only and hold to 10 ps; the
 second round, on sign-off's extraction of the first round's routed result,
 repairs setup by sizing and hold only where it misses, and leaves the tree
-alone. Skew is measured on sign-off's extraction of the final layout.
+alone. Both rounds read the constraints after the extraction, so that the
+port budgets stand on the register that sign-off takes as reference, and
+give each endpoint under 10 ps of hold at FF whose setup at SS has 40 ps
+a BUFx2 of its own before the repair (port paths in the first round, every
+path in the second), which leaves hold margin for a top level that times
+the block flat. Skew is measured on sign-off's extraction of the final
+layout.
 
 Trunks, from the root to the last buffer or gate ahead of the registers,
 route on M6 and M7, and leaf nets on any signal layer. Global routing does
@@ -946,12 +952,17 @@ not hold every trunk to its layer range, so after it each trunk guide below
 M6 is moved to M6 (runs along x) or M7 (runs along y), with a full via
 stack kept at each pin. The detailed router takes no layer range for one
 net, so the trunks are routed before the other nets, alone, with M2 to M5
-blocked outside a window of 0.9 um round each of their pins, in three
-passes in the route stage and one in each ECO round; they are then held as
-fixed metal while the other nets are routed, and made ordinary nets again
-afterwards. The router still steps down to M5 inside other trunks' pin
-windows, so the rule is not met yet: 2,136 shapes on 124 trunk nets
-in release run flow-14.
+blocked outside a window of 0.9 um round each of their pins; they are then
+held as fixed metal while the other nets are routed, and made ordinary nets
+again afterwards. Where a trunk still steps below M6 away from its pins, a
+later pass routes it again with M5 open only where its own via stacks
+stood, and only together with strays that have no stray shape in each
+other's room; the route stage makes up to 12 such passes, the first ECO
+round up to six and the second one. The rule is not met yet: 328 shapes
+on 26 trunk nets in release run flow-15 (2,136 on 124 in flow-14), left
+because the hold's release dropped the trunks' guides, so that the ECO
+round's passes could not route most of those strays again; the release
+now gives the guides back.
 
 Clock gates are ``zts_clock_gate`` instances (an ICG cell with a test
 enable) on registers that hold for many cycles: the tracker entries, the
@@ -1029,5 +1040,5 @@ layout, and its crossing and structure findings were reserved port fields
 and the register handshake, listed in the sign-off configuration. A later
 change to the RTL needs a reason from a report, a review finding or a
 failing test, and is recorded here with it. The release runs flow-11
-(release 1.0), flow-13 (release 1.1) and flow-14 (release 1.2) were made on
-the same RTL.
+(release 1.0), flow-13 (release 1.1), flow-14 (release 1.2) and flow-15
+(release 1.3) were made on the same RTL.

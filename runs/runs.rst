@@ -50,6 +50,8 @@ flow-13  1b3c565   eco          -22.0    -22        +5.6    0        0     80946
 flow-13  ea7d69c   final        +7.9     0          +0.1    0        0     80950  59.0 %
 flow-14  934b364   route        -49.9    \-         +2.0    0        0     \-     \-
 flow-14  5688968   final        +13.8    0          +0.3    0        0     80907  59.0 %
+flow-15  f75d1ac   route        -50.1    \-         +0.5    0        1     \-     \-
+flow-15  25fb0b3   final        +15.8    0          +9.6    0        0     80940  59.0 %
 ======== ========= ============ ======== ========== ======= ======== ===== ====== =======
 
 Runs flow-01 to flow-03 used RTL from the working tree on top of commit
@@ -115,3 +117,13 @@ commits (3e8de2c to 934b364) and whose ECO routing through one more
 (5688968); the stages before routing kept flow-13's databases. Its route
 row is sign-off's extraction of the routed database as the first ECO round
 read it, and its final row the release's layout on sign-off's extraction.
+
+Run flow-15 is the release run of release 1.3 (flow-15.rst): later trunk
+passes with M5 open only at the strays' own via stacks, a set at a time,
+and the ECO rounds' port reference and hold margin. It continued
+flow-14's build from the route stage, whose first trunk pass ran at
+ab43917 and the rest at f75d1ac; the ECO rounds and the finish ran at
+25fb0b3. Its route row is sign-off's extraction of the routed database as
+the first ECO round read it (its DRC figure is the one short that the
+route stage left against a held trunk, which the first ECO round's routing
+mended), and its final row the release's layout on sign-off's extraction.
