@@ -29,7 +29,7 @@ four of them). The blockage is one for all nets of a pass,
 so a window serves every net that passes over it.
 
 Three ways to keep a net out of other nets' windows were measured on
-flow-14's global route before one was chosen:
+flow-14's databases before the footprints of section 3.1 were chosen:
 
 - The router's own layer range, M6 to M7, for the trunk pass alone
   (``set_routing_layers -signal M6-M7``; the pass routes nothing else).
@@ -44,8 +44,9 @@ flow-14's global route before one was chosen:
 - Passes over groups of nets whose windows the others don't cross. The
   pairs (stray, owner of the window it lies in) after flow-14's second
   pass joined 143 nets by 1,971 edges, and a greedy colouring needed 15
-  groups: 15 passes of about 10 minutes each, since a pass sweeps the
-  whole die whatever the number of its nets.
+  groups: 15 passes at the 10 minutes that passes of 141 to 187 nets had
+  taken. This was set aside at first, and taken up later (c84479e, section
+  3.1) once a pass of 15 nets was seen to take 3.8 minutes.
 
 3 The change
 ============

@@ -74,7 +74,8 @@ fixed metal while the other nets are routed (`flow/trunk_route.py`,
 at their own via stacks, a set at a time whose strays keep out of each
 other's room (`runs/flow-15.rst`). The strays left had lost their guides
 when the hold was released, so the passes could not route them again; the
-release now keeps them, which the run did not have. The item stands in
+step that ends the hold now gives them back (commit b668cc6), which the run
+did not have. The item stands in
 `signoff/pending`, and `make handoff` and `make signoff` exit 1 on it.
 
 Release 1.1 closed the rest after release 1.0 (`runs/flow-13.rst`): the ECO
