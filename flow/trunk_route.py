@@ -349,30 +349,33 @@ def near(box, pin):
 
 
 def stack_footprint(net):
-    """The net's M5 metal at its pins (within REACH), as boxes, and the pins
-    where it has none: the room that its via stacks took in the last pass."""
+    """The net's metal on M2 to M5 at its pins (within REACH), as boxes per
+    layer, and the pins with no M5 metal: the room that its via stacks took
+    in the last pass."""
     pins = pin_boxes_of(net)
-    boxes = []
+    boxes = {name: [] for name in WINDOWS}
     for shape in wire_boxes(net.getWire()):
         if shape[0] == "rect":
             _, layer, x0, y0, x1, y1 = shape
-            if layer.getName() == STACK_LAYER:
-                boxes.append((x0, y0, x1, y1))
+            if layer.getName() in boxes:
+                boxes[layer.getName()].append((x0, y0, x1, y1))
         else:
             _, via, x, y = shape
             for box in via.getBoxes():
                 layer = box.getTechLayer()
-                if layer is not None and layer.getName() == STACK_LAYER:
-                    boxes.append((box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y))
-    # Each box is cut to the reach of the pin it lies by: a long M5 run
-    # that starts at a pin would open the whole run.
-    clipped = []
-    for b in boxes:
-        for p in pins:
-            if near(b, p):
-                clipped.append((max(b[0], p.xMin() - REACH), max(b[1], p.yMin() - REACH),
-                                min(b[2], p.xMax() + REACH), min(b[3], p.yMax() + REACH)))
-    bare = {rect_key(p) for p in pins if not any(near(b, p) for b in clipped)}
+                if layer is not None and layer.getName() in boxes:
+                    boxes[layer.getName()].append((box.xMin() + x, box.yMin() + y,
+                                                   box.xMax() + x, box.yMax() + y))
+    # Each box is cut to the reach of the pin it lies by: a long run that
+    # starts at a pin would open the whole run.
+    clipped = {name: [] for name in WINDOWS}
+    for name, layer_boxes in boxes.items():
+        for b in layer_boxes:
+            for p in pins:
+                if near(b, p):
+                    clipped[name].append((max(b[0], p.xMin() - REACH), max(b[1], p.yMin() - REACH),
+                                          min(b[2], p.xMax() + REACH), min(b[3], p.yMax() + REACH)))
+    bare = {rect_key(p) for p in pins if not any(near(b, p) for b in clipped[STACK_LAYER])}
     return clipped, bare
 
 
@@ -442,6 +445,15 @@ def clear_access_points():
 # FOOTPRINT_MARGIN round it. A pin that had no such metal gets a window of
 # BARE_MARGIN on M5: in a trial with 0.9 um there, 92 of the 242 stray V5
 # cuts that the pass left lay in such windows of other nets.
+#
+# With M2 to M4 still open 0.9 um round every pin of a later pass, the
+# windows of neighbouring pins join into open M2 to M4 regions, and a net
+# can go down inside its own footprint and run on M4 through the windows of
+# other nets of the pass. A later pass now
+# opens every layer, M2 to M4 as well as M5, only at the net's own metal
+# of that layer within REACH of its pins in the pass before,
+# FOOTPRINT_MARGIN round it, and BARE_MARGIN round a pin that had no M5
+# metal.
 WINDOWS = {"M2": 900, "M3": 900, "M4": 900, "M5": 900}
 FOOTPRINT_MARGIN = 100
 BARE_MARGIN = 500
@@ -462,8 +474,9 @@ rerouted = 0
 footprints = {}
 # A stray of one net lies in the open room of another net routed in the same
 # pass (section 2 of run flow-15's record), so a later pass routes only
-# strays whose stray shapes lie in no other chosen net's room: its pin
-# windows and footprints. The others keep their wires for the next pass.
+# strays whose stray shapes lie in no other chosen net's room: the
+# footprints and bare-pin windows that the pass opens for it. The others
+# keep their wires for the next pass.
 # In a trial on flow-15's third pass, 15 of 62 strays so chosen took 3.8
 # minutes and 11 came out clean; routed all together, the 75 of the third
 # pass took the strays only from 810 to 772 shapes.
@@ -474,10 +487,10 @@ stray_shapes = {}
 for net in candidates:
     footprints[net.getName()] = stack_footprint(net)
     stack, bare = footprints[net.getName()]
-    room[net.getName()] = [(p.xMin() - 900, p.yMin() - 900, p.xMax() + 900, p.yMax() + 900)
-                           for p in pin_boxes_of(net)] + \
+    room[net.getName()] = [(p.xMin() - BARE_MARGIN, p.yMin() - BARE_MARGIN, p.xMax() + BARE_MARGIN,
+                            p.yMax() + BARE_MARGIN) for p in pin_boxes_of(net) if rect_key(p) in bare] + \
         [(b[0] - FOOTPRINT_MARGIN, b[1] - FOOTPRINT_MARGIN, b[2] + FOOTPRINT_MARGIN,
-          b[3] + FOOTPRINT_MARGIN) for b in stack]
+          b[3] + FOOTPRINT_MARGIN) for layer_boxes in stack.values() for b in layer_boxes]
     stray_shapes[net.getName()] = stray_boxes(net)
 conflicts = {name: set() for name in room}
 for a in room:
@@ -565,16 +578,16 @@ if unrouted:
         for pin in pin_boxes_of(net):
             pin_count += 1
             for name, margin in WINDOWS.items():
-                if name == STACK_LAYER and stack is not None:
+                if stack is not None:
                     if rect_key(pin) not in bare:
                         continue
                     margin = BARE_MARGIN
                 open_boxes[name].append((pin.xMin() - margin, pin.yMin() - margin,
                                          pin.xMax() + margin, pin.yMax() + margin))
-        # The layers below keep the footprint open too, since a stack that
-        # stood up to REACH from its pin can reach past the pin's window.
-        for b in stack or []:
-            for name in WINDOWS:
+        # A net routed again opens each layer only where its own metal stood
+        # within reach of its pins in the pass before.
+        for name, layer_boxes in (stack or {}).items():
+            for b in layer_boxes:
                 open_boxes[name].append((b[0] - FOOTPRINT_MARGIN, b[1] - FOOTPRINT_MARGIN,
                                          b[2] + FOOTPRINT_MARGIN, b[3] + FOOTPRINT_MARGIN))
     die = block.getDieArea()
