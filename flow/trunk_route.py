@@ -457,6 +457,7 @@ def clear_access_points():
 WINDOWS = {"M2": 900, "M3": 900, "M4": 900, "M5": 900}
 FOOTPRINT_MARGIN = 100
 BARE_MARGIN = 500
+LATER_PASS_ITERATIONS = 20
 
 
 # A pass first ends the hold of an earlier pass, and a trunk whose wire
@@ -612,7 +613,13 @@ if unrouted:
     print(f"[INFO FLW-0943] Blocked outside {pin_count} pin windows: {', '.join(shares)} "
           f"of the die; {STACK_LAYER} open only at the last pass's via stacks on {stacked} nets.")
     clear_access_points()
-    design.evalTclString(f"detailed_route -output_drc {os.environ['ZTS_DRC']} -verbose 1")
+    # A later pass routes few nets in rooms cut to their own stacks. In run
+    # flow-17 such passes ended clean within 16 iterations or stayed at one
+    # or two violations to the router's 64th (passes 5 and 7, about 20
+    # minutes each), after which the nets named lose their wires anyway; so
+    # a later pass stops at LATER_PASS_ITERATIONS.
+    limit = "" if trunk_pass == 1 else f" -droute_end_iter {LATER_PASS_ITERATIONS}"
+    design.evalTclString(f"detailed_route -output_drc {os.environ['ZTS_DRC']} -verbose 1{limit}")
     # Held trunks are fixed metal to every later routing, which can't mend
     # a rule violation on them. A net of this pass that a violation names
     # loses its wire instead: the next pass routes it again with the
