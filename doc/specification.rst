@@ -955,10 +955,12 @@ net, so the trunks are routed before the other nets, alone, with M2 to M5
 blocked outside a window of 0.9 um round each of their pins; they are then
 held as fixed metal while the other nets are routed, and made ordinary nets
 again afterwards. Where a trunk still steps below M6 away from its pins, a
-later pass routes it again with M5 open only where its own via stacks
-stood, and only together with strays that have no stray shape in each
-other's room; the route stage makes up to 12 such passes, the first ECO
-round up to six and the second one. The rule is not met yet: 328 shapes
+later pass routes it again with each of M2 to M5 open only where its own
+metal of that layer stood at its pins in the pass before, and only
+together with strays that have no stray shape in each other's room; the
+router stops such a pass at 20 iterations, and a net it leaves with a
+violation loses its wire to the next pass. The route stage makes up to 12
+such passes, the first ECO round up to six and the second one. The rule is not met yet: 328 shapes
 on 26 trunk nets in release run flow-15 (2,136 on 124 in flow-14), left
 because the hold's release dropped the trunks' guides, so that the ECO
 round's passes could not route most of those strays again; the release

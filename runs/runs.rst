@@ -52,6 +52,10 @@ flow-14  934b364   route        -49.9    \-         +2.0    0        0     \-   
 flow-14  5688968   final        +13.8    0          +0.3    0        0     80907  59.0 %
 flow-15  f75d1ac   route        -50.1    \-         +0.5    0        1     \-     \-
 flow-15  25fb0b3   final        +15.8    0          +9.6    0        0     80940  59.0 %
+flow-16  6bd81a3   route        \-       \-         \-      \-       \-    \-     \-
+flow-17  2964e9e   route        -49.5    \-         -6.1    0        0     \-     \-
+flow-18  2964e9e+  cts          +1.2     0          +4.3    \-       \-    82312  60.1 %
+flow-18  2964e9e+  groute       +30.1    0          -21.8   0        \-    82576  60.2 %
 ======== ========= ============ ======== ========== ======= ======== ===== ====== =======
 
 Runs flow-01 to flow-03 used RTL from the working tree on top of commit
@@ -127,3 +131,23 @@ ab43917 and the rest at f75d1ac; the ECO rounds and the finish ran at
 the first ECO round read it (its DRC figure is the one short that the
 route stage left against a held trunk, which the first ECO round's routing
 mended), and its final row the release's layout on sign-off's extraction.
+
+Run flow-16 rebuilt the route stage and the stages after it from 6bd81a3
+on flow-15's build, to see what the route stage's twelve set-at-a-time
+trunk passes leave (flow-16.rst): 555 shapes on 33 nets after the twelfth
+pass. Its detailed routing was killed by the kernel's out-of-memory
+handler when a second run started beside it, so its row has no figures.
+
+Run flow-17 takes the later trunk passes with every layer's room cut to
+the net's own stack metal (2a03a00), and their router stopped at 20
+iterations (2964e9e), through the route stage and the stages after it on
+flow-15's build (flow-17.rst). Its first seven trunk passes ran by
+``make finish`` at 2a03a00, the rest of the route stage by hand at 2964e9e
+as ``mk/flow.mk`` runs it, with the stage record set to 2964e9e's files.
+Its route row is sign-off's extraction of the routed database as the first
+ECO round read it.
+
+Run flow-18 is the trial of flow-17.rst, section 4: the release window's
+clock gates cloned by location in the tree stage's first hook, on
+flow-15's placed database, from the working tree on top of 2964e9e. It
+was judged at global routing and by a first trunk pass, and not carried.
