@@ -99,7 +99,7 @@ the edges given below.
 
 The pins are placed by interface, as the table shows. Positions are the
 span of the pin centres along the edge, measured from the origin in the
-release run flow-15.
+release run flow-17.
 
 ============= ============================================== ===== ========================
 Edge          Ports                                          Layer Span along the edge (um)
@@ -158,18 +158,18 @@ register's arrival over the mean.
 ========= ====== ========================= ======================
 Clock     Corner Mean arrival (ps)         Latest over mean (ps)
 ========= ====== ========================= ======================
-``clk``   SS     349.7                     42.0
-``clk``   TT     254.1                     36.7
-``clk``   FF     200.1                     34.4
-``hclk``  SS     86.7                      10.0
-``hclk``  TT     63.1                      9.1
-``hclk``  FF     50.3                      8.9
+``clk``   SS     350.0                     44.8
+``clk``   TT     254.3                     38.7
+``clk``   FF     200.3                     35.9
+``hclk``  SS     86.7                      9.9
+``hclk``  TT     63.1                      8.9
+``hclk``  FF     50.2                      8.7
 ========= ====== ========================= ======================
 
-Within the core domain the register arrivals spread over 72.4 ps at SS,
-60.3 ps at TT and 54.4 ps at FF (``make check-clocks`` on sign-off's
+Within the core domain the register arrivals spread over 72.3 ps at SS,
+60.2 ps at TT and 54.9 ps at FF (``make check-clocks`` on sign-off's
 extraction), against a limit of 80 ps, and the registers of the ``rast_``,
-``dt_`` and ``l2_`` ports lie within 11.1 ps of their mean at SS.
+``dt_`` and ``l2_`` ports lie within 13.7 ps of their mean at SS.
 
 4.6 Timing at the ports
 -----------------------
@@ -219,14 +219,14 @@ release run.
 =================================== =================================================== ===================
 File                                Contents                                            Size (bytes)
 =================================== =================================================== ===================
-``zts.gds``                         Layout with fill, the platform's layer map          127,065,922
+``zts.gds``                         Layout with fill, the platform's layer map          127,101,676
 ``zts.lef``                         Abstract: outline, pins, supply pins, obstructions  95,942
 ``zts_SS.lib``, ``_TT``, ``_FF``    Timing models in function mode, one a corner        about 280,000 each
-``zts.v``                           Netlist of the final layout                         14,462,068
-``zts.pg.v``                        Netlist with supply connections                     19,394,380
-``zts_SS.spef``, ``_TT``, ``_FF``   Sign-off's extraction of the final layout           156,029,696 each
+``zts.v``                           Netlist of the final layout                         14,463,320
+``zts.pg.v``                        Netlist with supply connections                     19,395,668
+``zts_SS.spef``, ``_TT``, ``_FF``   Sign-off's extraction of the final layout           155,920,732 each
 ``zts_func.sdc``, ``zts_shift.sdc`` Constraints of each mode, as sign-off reads them    5,426 and 5,394
-``zts_rules.rpt``                   Rule check of the final layout                      310
+``zts_rules.rpt``                   Rule check of the final layout                      288
 ``MANIFEST.txt``, ``README.txt``    File list with sizes and SHA-256, notes             \-
 =================================== =================================================== ===================
 
@@ -239,11 +239,13 @@ The views carry the caveats below.
 - The models keep the late clock-to-output only, so output hold at the top
   level reads 6 to 28 ps better than the block's own timing. The top level
   needs a hold margin of that size on the block's outputs.
-- Hold inside the block is met by 9.6 ps at least at FF in the release
-  run (the port path from ``dt_token_ready`` to ``u_release.out1[10]``):
-  the last ECO round gives endpoints under 10 ps a buffer of its own where
-  setup has room. Flat timing at a top level can read hold inside a block
-  a few ps worse than the block alone.
+- Hold inside the block is met by 8.5 ps at least at FF in the release
+  run (from a bank-1 register into the write data of the memory
+  ``u_bank1.u_way23``). The last ECO round gives endpoints that it reads
+  under 10 ps a buffer of their own where setup has room; this one read
+  over 10 ps in the round and 8.5 ps at sign-off, after the round's
+  routing. Flat timing at a top level can read hold inside a block a few
+  ps worse than the block alone.
 - Sign-off extracts ASAP7 with one set of resistances and capacitances, so
   the SPEF of the three corners are the same file.
 - The abstract was read back and compared with the layout, but no top-level

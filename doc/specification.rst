@@ -960,11 +960,11 @@ metal of that layer stood at its pins in the pass before, and only
 together with strays that have no stray shape in each other's room; the
 router stops such a pass at 20 iterations, and a net it leaves with a
 violation loses its wire to the next pass. The route stage makes up to 12
-such passes, the first ECO round up to six and the second one. The rule is not met yet: 328 shapes
-on 26 trunk nets in release run flow-15 (2,136 on 124 in flow-14), left
-because the hold's release dropped the trunks' guides, so that the ECO
-round's passes could not route most of those strays again; the release
-now gives the guides back.
+such passes, the first ECO round up to six and the second one, and the
+hold's release gives the trunks their guides back so that the ECO rounds'
+passes can route them again. The rule is met in release run flow-17: no
+trunk shape below M6 away from its pins (328 shapes on 26 nets in
+flow-15, 2,136 on 124 in flow-14).
 
 Clock gates are ``zts_clock_gate`` instances (an ICG cell with a test
 enable) on registers that hold for many cycles: the tracker entries, the
@@ -1042,5 +1042,5 @@ layout, and its crossing and structure findings were reserved port fields
 and the register handshake, listed in the sign-off configuration. A later
 change to the RTL needs a reason from a report, a review finding or a
 failing test, and is recorded here with it. The release runs flow-11
-(release 1.0), flow-13 (release 1.1), flow-14 (release 1.2) and flow-15
-(release 1.3) were made on the same RTL.
+(release 1.0), flow-13 (release 1.1), flow-14 (release 1.2), flow-15
+(release 1.3) and flow-17 (release 1.4) were made on the same RTL.

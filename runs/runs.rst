@@ -54,6 +54,7 @@ flow-15  f75d1ac   route        -50.1    \-         +0.5    0        1     \-   
 flow-15  25fb0b3   final        +15.8    0          +9.6    0        0     80940  59.0 %
 flow-16  6bd81a3   route        \-       \-         \-      \-       \-    \-     \-
 flow-17  2964e9e   route        -49.5    \-         -6.1    0        0     \-     \-
+flow-17  2964e9e   final        +26.1    0          +8.5    0        0     80962  59.0 %
 flow-18  2964e9e+  cts          +1.2     0          +4.3    \-       \-    82312  60.1 %
 flow-18  2964e9e+  groute       +30.1    0          -21.8   0        \-    82576  60.2 %
 ======== ========= ============ ======== ========== ======= ======== ===== ====== =======
@@ -144,10 +145,11 @@ iterations (2964e9e), through the route stage and the stages after it on
 flow-15's build (flow-17.rst). Its first seven trunk passes ran by
 ``make finish`` at 2a03a00, the rest of the route stage by hand at 2964e9e
 as ``mk/flow.mk`` runs it, with the stage record set to 2964e9e's files.
-Its route row is sign-off's extraction of the routed database as the first
-ECO round read it.
+Run flow-17 is the release run of release 1.4. Its route row is sign-off's
+extraction of the routed database as the first ECO round read it, and its
+final row the release's layout on sign-off's extraction.
 
-Run flow-18 is the trial of flow-17.rst, section 4: the release window's
+Run flow-18 is the trial of flow-17.rst, section 8: the release window's
 clock gates cloned by location in the tree stage's first hook, on
 flow-15's placed database, from the working tree on top of 2964e9e. It
 was judged at global routing and by a first trunk pass, and not carried.
