@@ -103,9 +103,15 @@ module zts_meta (
     // Completions
     // ------------------------------------------------------------------------
 
+    // The fetch request taken at the edge that registered the completion is
+    // on l2_req after the completion was on l2_cpl, so that completion does
+    // not answer it.
+    reg         sent_fetch;
+    reg  [2:0]  sent_index;
     wire [2:0]  completion_index = completion_entry[2:0];
     wire        completion_ok    = completion_valid & (completion_entry[6:3] == 4'd0) &
-                                   fetch_valid[completion_index] & fetch_sent[completion_index];
+                                   fetch_valid[completion_index] & fetch_sent[completion_index] &
+                                   ~(sent_fetch & (sent_index == completion_index));
     wire        install          = completion_ok;
     wire [28:0] install_line     = fetch_line[completion_index*29 +: 29];
     wire [7:0]  install_override = override_valid[completion_index];
@@ -405,6 +411,7 @@ module zts_meta (
         if (reset) begin
             fetch_valid     <= 8'd0;
             fetch_sent      <= 8'd0;
+            sent_fetch      <= 1'b0;
             request_pointer <= 3'd0;
             request_checked <= 1'b0;
         end else begin
@@ -422,12 +429,19 @@ module zts_meta (
             if (fetch_request_taken) begin
                 fetch_sent[request_pointer] <= 1'b1;
             end
+            sent_fetch <= fetch_request_taken;
             if (~request_ready | (request_checked & fetch_line_held) | fetch_request_taken) begin
                 request_pointer <= request_pointer + 3'd1;
                 request_checked <= 1'b0;
             end else begin
                 request_checked <= 1'b1;
             end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fetch_request_taken) begin
+            sent_index <= request_pointer;
         end
     end
 

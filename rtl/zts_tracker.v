@@ -153,10 +153,19 @@ module zts_tracker #(
     wire                    completion_issued      = entry_issued[completion_index];
     wire                    completion_entry_valid = completion_in_range & entry_valid[completion_index];
 
+    // The sector request loaded into l2_req at the edge that registered the
+    // completion is on the port after the completion was on l2_cpl, so that
+    // completion does not answer it.
+    reg        sent_fill;
+    reg  [6:0] sent_entry;
+    reg  [1:0] sent_sector;
+    wire [3:0] completion_sent  = (sent_fill & (sent_entry == completion_entry)) ?
+                                  (4'd1 << sent_sector) : 4'd0;
+
     wire [3:0] completion_bit   = 4'd1 << completion_sector;
     wire       completion_fill  = completion_valid & (completion_kind == 2'd0);
     wire       completion_hit   = completion_fill & completion_entry_valid &
-                                  ((completion_outstanding & completion_bit) != 4'd0);
+                                  ((completion_outstanding & ~completion_sent & completion_bit) != 4'd0);
     wire       completion_last  = completion_hit & completion_issued &
                                   (completion_outstanding == completion_bit);
 
@@ -347,6 +356,27 @@ module zts_tracker #(
             l2_req <= {2'd1, 4'd0, 2'd0, 1'b0, 4'd0, fetch_request_index, 5'd0, 11'd0, 3'd0, fetch_request_line};
         end else if (send_alloc) begin
             l2_req <= {6'd0, 2'd0, 1'b0, alloc_entry, 5'd0, alloc_slot, alloc_tile};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            sent_fill <= 1'b0;
+        end else begin
+            sent_fill <= send_burst | send_issue | send_alloc;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (send_burst) begin
+            sent_entry  <= burst_entry;
+            sent_sector <= burst_sector;
+        end else if (send_issue) begin
+            sent_entry  <= issue_read_entry;
+            sent_sector <= 2'd0;
+        end else if (send_alloc) begin
+            sent_entry  <= alloc_entry;
+            sent_sector <= 2'd0;
         end
     end
 
