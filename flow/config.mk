@@ -70,9 +70,10 @@ export SKIP_REPORT_METRICS = 1
 export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-# The margin before routing is kept small: the ECO round repairs hold again
-# on sign-off's extraction with 20 ps. At 20 here, the tree stage added
-# 14,500 hold buffers, 94% of them on scan shift hops (flow-08).
+# The margin before routing is kept small: the first ECO round repairs hold
+# again on sign-off's extraction with 10 ps, the second only where it misses.
+# At 20 here, the tree stage added 14,500 hold buffers, 94% of them on scan
+# shift hops (flow-08).
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export LAYER_PARASITICS_FILE = $(ZTS_ROOT)/flow/parasitics.tcl

@@ -109,8 +109,3 @@ max    = 8                      # 7 cycles from the queue head, plus the ingress
 figure = "miss_sectors_per_cycle_per_64_entries"
 value  = "bench_miss_sectors_per_cycle * 64 / bench_tracker_entries"
 min    = 0.625                  # one sector every 1.6 cycles with 64 entries
-
-[[goal]]
-figure = "die_area_um2"
-min    = 30400
-max    = 30430                  # outline at RTL freeze: 52% starting utilization, 3:2

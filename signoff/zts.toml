@@ -108,13 +108,13 @@ reason = "an address phase is taken on HTRANS[1], which is high for NONSEQ and S
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_reset_sync.first_stage"]
-reason = "core reset, asserted at once and released through a two-stage synchronizer on clk"
+reason = "core reset, synchronized on both edges by a two-flop synchronizer in clk, then registered, so it acts only while clk runs"
 
 [[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
 to     = ["u_csr.u_sync_fabric_reset.first_stage"]
-reason = "fabric reset, asserted at once and released through a two-stage synchronizer on hclk"
+reason = "fabric reset, synchronized on both edges by a two-flop synchronizer in hclk, then registered, so it acts only while hclk runs"
 
 [[crossing]]
 scheme = "synchroniser"
