@@ -88,7 +88,7 @@ lowers miss throughput in proportion once the queue is full.
 4.1 Outline
 -----------
 
-The block is a rectangle of 212.598 by 143.100 um (30,423 um2) with its
+The block is a 3:2 rectangle of 220.320 by 146.880 um (32,361 um2) with its
 origin at the lower left corner. The core, with the cell rows and the 13
 macros, lies 2.16 um inside the outline on every side. The abstract is of
 class BLOCK, and the block is placed in R0 or MX, which keeps its pins on

@@ -980,12 +980,12 @@ pattern inverts at each stage.
 11 Floorplan
 ============
 
-The outline is a 3:2 rectangle of 212.598 by 143.100 um (30,423 um2), with
-a core of 208.278 by 138.780 um (28,905 um2) 2.16 um inside it. It was
-sized from the synthesized cell area and the macro area (5,090 um2) of the
-frozen RTL at a starting utilization of 52%, and is held at these figures
-from the RTL freeze on, so that a change of synthesis settings can't move
-it. The floorplan follows the data flow from west to east in the bands
+The outline is a 3:2 rectangle of 220.320 by 146.880 um (32,361 um2) on the
+placement grid, with a core of 216.000 by 142.560 um (30,793 um2) 2.16 um
+inside it. It was sized so that the netlist that placement starts from, with
+its scan flops and taps (10,939 um2 of cells) and the macros (5,090 um2),
+fills 52% of the core, and is held at these figures from the RTL freeze on,
+so that a change of synthesis settings can't move it. The floorplan follows the data flow from west to east in the bands
 below.
 
 ================= ===============================================================
@@ -1043,4 +1043,14 @@ and the register handshake, listed in the sign-off configuration. A later
 change to the RTL needs a reason from a report, a review finding or a
 failing test, and is recorded here with it. The release runs flow-11
 (release 1.0), flow-13 (release 1.1), flow-14 (release 1.2), flow-15
-(release 1.3) and flow-17 (release 1.4) were made on the same RTL.
+(release 1.3) and flow-17 (release 1.4) were made on that RTL.
+
+The RTL changed once after the freeze, at commit 91c7036. The completion
+port is registered and judged in the next cycle, and the tracker and the
+metadata unit had judged a completion against entry state that already
+held the request loaded into ``l2_req`` at the same edge. A completion one
+cycle ahead of its request was therefore taken as its answer, against the
+interface's rule on stray completions (section 3.6). Both units now leave
+out the request loaded at that edge. The ``test=stale`` run of the
+testbench drives both cases and failed on the RTL before the change.
+Release 2.0 (run flow-19) is made on this RTL.

@@ -62,3 +62,28 @@ for {set index 0} {$index < [llength $tracks]} {incr index $::zts(reserved_every
     incr reserved
 }
 utl::info FLW 921 "Reserved $reserved $::zts(reserved_layer) tracks, one in $::zts(reserved_every)."
+
+# ----------------------------------------------------------------------------
+# Starting area
+# ----------------------------------------------------------------------------
+
+# Placement starts from this netlist: scan flops swapped in, taps inserted.
+# The floorplan and size checks compare its area with the core.
+set start_cells 0.0
+set start_macros 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set start_macros [expr {$start_macros + $area}]
+    } else {
+        set start_cells [expr {$start_cells + $area}]
+    }
+}
+odb::dbDoubleProperty_create $block zts_start_cell_area $start_cells
+odb::dbDoubleProperty_create $block zts_start_macro_area $start_macros
+
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+utl::info FLW 923 [format "Placement starts with cells %.1f um2 and macros %.1f um2 in %.1f um2 of core, %.2f%% utilization." \
+    $start_cells $start_macros $core_area [expr {100 * ($start_cells + $start_macros) / $core_area}]]

@@ -7,8 +7,8 @@
 # ----------------------------------------------------------------------------
 
 array set ::zts {
-    die_width        212.598
-    die_height       143.100
+    die_width        220.320
+    die_height       146.880
     die_margin       2.16
     halo             2.0
     macro_gap        4.0

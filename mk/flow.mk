@@ -196,7 +196,7 @@ check-floorplan-fails: place
 	@if ZTS_DB=$(FLOW_BUILD)/placed_bad.odb $(OPENROAD_BATCH) scripts/check_floorplan.tcl \
 	        > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1; then \
 	    echo "check-floorplan-fails: the check passed a faulty floorplan"; exit 1; fi
-	@for item in macro_orientation macro_legal reserved_tracks scan_flops clock_pins; do \
+	@for item in macro_orientation macro_legal reserved_tracks scan_flops clock_pins outline start_utilization; do \
 	    grep -q "^FAIL  $$item" $(FLOW_BUILD)/check_floorplan_bad.log || \
 	        { echo "check-floorplan-fails: $$item not caught"; exit 1; }; done
 	@echo "check-floorplan-fails: faults caught"

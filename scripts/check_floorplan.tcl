@@ -110,18 +110,19 @@ result padding_hooks [expr {![llength $unpadded]}] \
 # ----------------------------------------------------------------------------
 
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set ratio [expr {double([$core dx]) / [$core dy]}]
-result outline [expr {abs($ratio - $aspect) < 0.01 * $aspect}] \
-    [format "core %.2f x %.2f um, %.3f to 1" [um [$core dx]] [um [$core dy]] $ratio]
+set die [$block getDieArea]
+set ratio [expr {double([$die dx]) / [$die dy]}]
+result outline [expr {abs($ratio - $aspect) < 0.001 * $aspect}] \
+    [format "die %.3f x %.3f um, %.4f to 1" [um [$die dx]] [um [$die dy]] $ratio]
 
-set synth_cells [odb::dbDoubleProperty_find $block zts_synth_cell_area]
-set synth_macros [odb::dbDoubleProperty_find $block zts_synth_macro_area]
-if {$synth_cells eq "NULL" || $synth_cells eq "" || $synth_macros eq "NULL" || $synth_macros eq ""} {
-    result start_utilization 0 "the database holds no synthesized area"
+set start_cells [odb::dbDoubleProperty_find $block zts_start_cell_area]
+set start_macros [odb::dbDoubleProperty_find $block zts_start_macro_area]
+if {$start_cells eq "NULL" || $start_cells eq "" || $start_macros eq "NULL" || $start_macros eq ""} {
+    result start_utilization 0 "the database holds no starting area"
 } else {
-    set start [expr {([$synth_cells getValue] + [$synth_macros getValue]) / $core_area}]
-    result start_utilization [expr {abs($start - $utilization) < 0.01}] \
-        [format "%.1f %% of the core from synthesis" [expr {100 * $start}]]
+    set start [expr {([$start_cells getValue] + [$start_macros getValue]) / $core_area}]
+    result start_utilization [expr {abs($start - $utilization) < 0.005}] \
+        [format "%.2f %% of the core as placement starts (scan flops and taps in)" [expr {100 * $start}]]
 }
 
 set cell_area 0.0

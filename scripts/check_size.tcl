@@ -60,14 +60,14 @@ foreach inst [$block getInsts] {
 # Utilization
 # ----------------------------------------------------------------------------
 
-set synth_cells [odb::dbDoubleProperty_find $block zts_synth_cell_area]
-set synth_macros [odb::dbDoubleProperty_find $block zts_synth_macro_area]
-if {$synth_cells eq "NULL" || $synth_macros eq "NULL"} {
-    result start_utilization 0 "the database holds no synthesized area"
+set start_cells [odb::dbDoubleProperty_find $block zts_start_cell_area]
+set start_macros [odb::dbDoubleProperty_find $block zts_start_macro_area]
+if {$start_cells eq "NULL" || $start_macros eq "NULL"} {
+    result start_utilization 0 "the database holds no starting area"
 } else {
-    set start [expr {([$synth_cells getValue] + [$synth_macros getValue]) / $core_area}]
-    result start_utilization [expr {abs($start - $start_utilization) < 0.01}] \
-        [format "%.1f %% from synthesis, target %.0f %%" [expr {100 * $start}] [expr {100 * $start_utilization}]]
+    set start [expr {([$start_cells getValue] + [$start_macros getValue]) / $core_area}]
+    result start_utilization [expr {abs($start - $start_utilization) < 0.005}] \
+        [format "%.2f %% as placement starts, target %.0f %%" [expr {100 * $start}] [expr {100 * $start_utilization}]]
 }
 
 set final [expr {([dict get $area cells] + [dict get $area taps] + [dict get $area macros]) / $core_area}]

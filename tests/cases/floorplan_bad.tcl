@@ -4,7 +4,8 @@
 
 # Usage: ZTS_DB=placed.odb ZTS_BAD=bad.odb openroad -exit tests/cases/floorplan_bad.tcl
 # The floorplan check must fail on macro_orientation, macro_legal,
-# reserved_tracks and scan_flops for the database this writes.
+# reserved_tracks, scan_flops, clock_pins, outline and start_utilization for
+# the database this writes.
 
 read_db $::env(ZTS_DB)
 set block [ord::get_db_block]
@@ -56,5 +57,14 @@ lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
 odb::dbBox_destroy $box
 set x [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
 odb::dbBox_create $pin $layer $x $y0 [expr {$x + $x1 - $x0}] $y1
+
+# The die widened by 10 um, off 3:2
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] \
+    [expr {[$die xMax] + round(10.0 * [$block getDbUnitsPerMicron])}] [$die yMax]]
+
+# The starting area taken before the scan swap
+set synthesized [odb::dbDoubleProperty_find $block zts_synth_cell_area]
+[odb::dbDoubleProperty_find $block zts_start_cell_area] setValue [$synthesized getValue]
 
 write_db $::env(ZTS_BAD)
