@@ -82,7 +82,8 @@ changed at run time.
 =================== ======= ====================================================
 Parameter           Value   Meaning
 =================== ======= ====================================================
-``TRACKER_ENTRIES`` 48      Fill tracker entries (48 to 96 allowed)
+``TRACKER_ENTRIES`` 48      Fill tracker entries (48 to 96 build and work, but
+                            the miss goal of section 7 is met at 48 only)
 ``REQUEST_CREDITS`` 16      Request credits held after ``rst_n``
 =================== ======= ====================================================
 
@@ -463,14 +464,17 @@ Figure                          Goal       Conditions
 ``hit_lookups_per_cycle``       4.0        Every tile resident, every retire
                                            setting dirty bits
 ``hit_latency_cycles``          at most 8  Record cycle to token cycle, idle block
-``miss_sectors_per_cycle``      0.469      Every tile missing, two sectors a fill
-                                           on average, 200-cycle round trip,
+``miss_sectors_per_cycle``      0.469      Every tile missing, records of four
+                                           tiles, two sectors a fill on
+                                           average, 200-cycle round trip,
                                            every victim dirty
 ``tracker_entries``             48         ``TRACKER_ENTRIES``
 =============================== ========== =====================================
 
-The miss goal is 0.625 sectors a cycle for 64 entries, scaled to
-``TRACKER_ENTRIES``. The round trip is counted from the cycle in which a request is on ``l2_req``
-to the cycle in which its completion is on ``l2_cpl``. The 16-entry
-write-back queue keeps the miss rate with every victim dirty when each
-acknowledgement returns within 45 cycles of its request being taken.
+The miss goal is 0.469 sectors a cycle at 48 entries, 0.625 scaled to 64.
+With fewer tiles a record, the 32-record release window limits the fills in
+flight to 33 with one tile a record (about 0.31 sectors a cycle). The round
+trip is counted from the cycle in which a request is on ``l2_req`` to the
+cycle in which its completion is on ``l2_cpl``. The 16-entry write-back
+queue keeps the miss rate with every victim dirty when each acknowledgement
+returns within 45 cycles of its request being taken.

@@ -94,10 +94,11 @@ one record a cycle, so a stream of hits runs at four lookups a cycle.
 
 A lookup whose tag is not in any valid way of its set is a miss. A record
 with one or more misses stays in the compare stage while its misses are
-processed, one at a time in bank order, through the stages of the miss
-sequencer in ``u_hazard``: the format read, the commit register and a
-two-entry allocation queue. The table gives the edges for the first miss of a
-record.
+processed through the stages of the miss sequencer in ``u_hazard``: the format
+read, the commit register and a two-entry allocation queue. The misses are
+taken from bank 0 to bank 3, except that a miss whose format read finds no
+free fetch entry is passed by the record's later misses. The table gives the
+edges for the first miss of a record.
 
 ==== ============= ============================================================
 Edge Stage         Work
@@ -485,7 +486,9 @@ Victim among several ways that are not pinned    Lowest invalid way, else the fi
                                                  way from a per-bank pointer that moves past
                                                  each chosen way
 Dirty and clean ways both unpinned               No preference for clean ways
-Order of a record's misses                       Bank 0 to bank 3
+Order of a record's misses                       Bank 0 to bank 3, except that a miss whose
+                                                 format read finds no free fetch entry is
+                                                 passed by the record's later misses
 Order of write-back requests                     Order of the tag writes
 Fetch wanted by a probe and a miss in one cycle  The probe's entry is reserved at its read,
                                                  the second free one when a miss may take the
@@ -833,8 +836,9 @@ tables are not reset, since every one of them is written before it is read.
 
 ``hresetn`` is synchronized by ``u_sync_fabric_reset`` and registered once in
 ``fabric_reset_distributed``. ``test_mode`` forces the distributed reset off.
-The slave's flops therefore enter reset two to three ``hclk`` cycles after
-``hresetn`` falls and leave it three cycles after ``hresetn`` rises.
+The slave's flops therefore take their reset values at the fourth rising
+edge of ``hclk`` after ``hresetn`` falls, and leave reset at the fourth edge
+after ``hresetn`` rises.
 ``core_reset`` arrives already synchronized and distributed by the top level.
 
 9.3 Effect of each reset

@@ -122,9 +122,10 @@ Run                              Covers                                         
 ``test=workload``                DR-04, DR-06, DR-11, second review case 6,     2,048 cleared tiles fill every way; idle hit
                                  section 4                                      latency; 2,400 resident records back to back
                                  figures                                        with retires setting dirty bits; 1,000
-                                                                                records of cold tiles with a 200-cycle round
-                                                                                trip, every victim dirty, acknowledgements
-                                                                                45 cycles after the write-back is taken
+                                                                                records of four cold tiles with a 200-cycle
+                                                                                round trip, every victim dirty,
+                                                                                acknowledgements 45 cycles after the
+                                                                                write-back is taken
 ``test=random,seed=1`` to ``3``  Mixed traffic                                  Tiles on few sets and lines, random masks and
                                                                                 formats, random ready, retire order, L2
                                                                                 latency and completion order, write-back ready
@@ -286,8 +287,8 @@ Figure                      Goal      Measured  Window
 ``tracker_entries``         48        48        Most fill entries outstanding in that window
 =========================== ========= ========= ==========================================
 
-The miss goal is 0.625 sectors a cycle for 64 entries, scaled to the 48
-entries built, and the figure scales to 0.627. The miss phase takes about
+The miss goal is 0.469 sectors a cycle at the 48 entries built, 0.625 scaled
+to 64, and the figure scales to 0.627. The miss phase takes about
 8,000 cycles to reach its steady rate while the lookahead queue fills. On an
 earlier RTL with 64 entries, probes lost their fetch entries and the figure
 was 0.42. The margin is small: an entry may live 204.8 cycles for a fill of
