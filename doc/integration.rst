@@ -31,7 +31,9 @@ return, not against a partial reset.
 ---------------------
 
 The table gives the minimum reset lengths. Both resets are asynchronous at the
-ports and may be released in any order.
+ports and may be released in any order. Both clocks must run continuously in
+function mode, and each reset takes effect only through edges of its own
+clock.
 
 =========== =========================================== ===================
 Reset       Minimum length                              Ready again

@@ -161,7 +161,8 @@ The depth test sends one retire notice for every token once the quads of its
 record are done. ``dt_retire_token`` is the token's index and
 ``dt_retire_dirty[i]`` says that tile i was written. Dirty bits of tiles that
 the record did not cover are ignored. A notice for an index that is not
-outstanding is dropped and counted.
+outstanding is dropped and counted. A notice for the index of a token that has
+not been taken yet is applied to that token.
 
 3.5 Request
 -----------
@@ -197,14 +198,15 @@ Format Meaning        Sectors
 --------------
 
 A completion answers one request. Completions return in any order, one a
-cycle at most, and are always accepted.
+cycle at most, and are always accepted. A completion in the cycle in which its
+request is on ``l2_req`` is taken as its answer.
 
 =========== ========= ==========================================================
 Bits        Field     Meaning
 =========== ========= ==========================================================
 15:0        formats   The line's 16 format bits (kind 1), ignored for kind 0
 20:16       \-        Reserved
-22:21       sector    Sector of the request
+22:21       sector    Sector of the request (kind 0), ignored (kind 1)
 29:23       entry     Entry of the request
 31:30       kind      Kind of the request
 =========== ========= ==========================================================
@@ -237,8 +239,9 @@ slot may be refilled from the next cycle on.
 ``l2_wb_ack[3:0]`` is the queue index and ``l2_wb_ack[5:4]`` the format in
 which the tile was written. The acknowledgement means that every later L2
 read sees the new data and format. Acknowledgements return in any order, one
-a cycle at most, and are always accepted. One for a free index is dropped and
-counted.
+a cycle at most, and are always accepted. An acknowledgement in the cycle in
+which its write-back request is taken is accepted. One for a free index is
+dropped and counted.
 
 4 Operation
 ===========
@@ -309,9 +312,11 @@ only while a credit is held. ``REQUEST_CREDITS`` credits are held after
 The metadata cache holds 512 lines. Lines are fetched with kind-1 requests
 from an eight-entry fetch table, at most one fetch per line. The ingress
 probes the lines of each queued record and fetches those that are absent,
-ahead of the lookups. A probe waits for a free fetch entry, and probes are
-dropped while the prefetch is disabled or a flush runs. A miss whose line is
-absent and has no fetch pending starts one itself, ahead of probes.
+ahead of the lookups where the queue allows. A probe can still fetch a line
+after its record has been looked up. A probe waits for a free fetch entry,
+and probes are dropped while the prefetch is disabled or a flush runs. A miss
+whose line is absent and has no fetch pending starts one itself, ahead of
+probes.
 
 A write-back acknowledgement updates the format of its tile in the cache when
 the line is present, and is kept and applied at install when the line's fetch

@@ -689,8 +689,9 @@ Access                                      Response   Wait states
 Read of ``ID``, ``CONTROL`` or an           OKAY       0
 unmapped word
 Write of ``CONTROL``                        OKAY       0
-Write of ``ID``, ``STATUS``, an unmapped    OKAY       0 (ignored)
-word, or a counter with the core running
+Write of ``ID``, ``STATUS`` or an unmapped  OKAY       0 (ignored)
+word in any state, or of a counter with the
+core running
 Read of ``STATUS`` or a counter with the    OKAY       3 to 5 (8.4)
 core running
 Read of ``STATUS`` with the core in reset   OKAY       0 (reads 0x00000001)
