@@ -34,6 +34,11 @@ module zts_l2_model (
   } completion_t;
 
   typedef struct {
+    longint      cycle;
+    logic [63:0] word;
+  } request_seen_t;
+
+  typedef struct {
     int          index;
     int          format;
     logic [31:0] tile;
@@ -73,12 +78,35 @@ module zts_l2_model (
   longint       writebacks_taken;
   logic [28:0]  fetch_log[$];
   longint       first_request_cycle[int unsigned];
+  bit           log_requests;
+  request_seen_t request_log[$];
+  longint       stale_cycle;
   random_source random;
+
+  // Completion port: the queue's completion, or a stray one driven from a
+  // falling edge
+  logic         queued_cpl_valid;
+  logic [31:0]  queued_cpl;
+  logic         early_cpl_valid;
+  logic [31:0]  early_cpl;
+  bit           ahead_armed;
+  logic [31:0]  ahead_tile;
+  longint       ahead_cycle;
+  bit           ahead_blocked;
+
+  assign l2_cpl_valid = queued_cpl_valid | early_cpl_valid;
+  assign l2_cpl       = early_cpl_valid ? early_cpl : queued_cpl;
 
   initial begin
     l2_req_credit       = 0;
-    l2_cpl_valid        = 0;
-    l2_cpl              = 0;
+    queued_cpl_valid    = 0;
+    queued_cpl          = 0;
+    early_cpl_valid     = 0;
+    early_cpl           = 0;
+    ahead_armed         = 0;
+    ahead_tile          = 0;
+    ahead_cycle         = -1;
+    ahead_blocked       = 0;
     l2_wb_ready         = 0;
     l2_wb_ack_valid     = 0;
     l2_wb_ack           = 0;
@@ -100,6 +128,8 @@ module zts_l2_model (
     requests_seen       = 0;
     fetch_requests_seen = 0;
     writebacks_taken    = 0;
+    log_requests        = 0;
+    stale_cycle         = -1;
     random              = new(37);
   end
 
@@ -117,6 +147,17 @@ module zts_l2_model (
     foreach (completions[i]) begin
       if (completions[i].held && ((completions[i].kind == 0 && completions[i].tile == address) ||
                                   (completions[i].kind == 1 && 32'(completions[i].line) == address))) begin
+        completions[i].held = 0;
+        completions[i].due  = at_cycle;
+      end
+    end
+  endfunction
+
+  // Releases one sector of a held tile; the rest of the tile stays held.
+  function automatic void release_sector(logic [31:0] tile, int sector, longint at_cycle);
+    foreach (completions[i]) begin
+      if (completions[i].held && completions[i].kind == 0 && completions[i].tile == tile &&
+          completions[i].sector == sector) begin
         completions[i].held = 0;
         completions[i].due  = at_cycle;
       end
@@ -153,14 +194,28 @@ module zts_l2_model (
     return count;
   endfunction
 
-  function automatic void inject_completion(logic [31:0] word);
+  // Stray completion on the port in the given cycle, while no other is due
+  function automatic void inject_completion_in(logic [31:0] word, longint in_cycle);
     completion_t item;
     item.word  = word;
-    item.due   = reference.cycle;
+    item.due   = in_cycle - 1;
     item.held  = 0;
     item.stale = 1;
     item.kind  = int'(word[31:30]);
     completions.push_front(item);
+  endfunction
+
+  function automatic void inject_completion(logic [31:0] word);
+    inject_completion_in(word, reference.cycle + 1);
+  endfunction
+
+  // Sector 1 of the tile's fill answered in the cycle of its sector-0
+  // request, one cycle ahead of the sector-1 request
+  function automatic void answer_next_sector(logic [31:0] tile);
+    ahead_armed   = 1;
+    ahead_tile    = tile;
+    ahead_cycle   = -1;
+    ahead_blocked = 0;
   endfunction
 
   function automatic void inject_ack(logic [5:0] word);
@@ -178,18 +233,37 @@ module zts_l2_model (
   // Cycle behaviour
   // --------------------------------------------------------------------------
 
+  // The design takes a request and samples l2_cpl at the same rising edge,
+  // so a completion meant for the cycle of a request is driven from the
+  // falling edge, once the request is on the port, to the next one. One
+  // that would meet a completion of the queue is not sent.
+  always @(negedge clk) begin
+    early_cpl_valid <= 0;
+    if (rst_n && ahead_armed && l2_req_valid && l2_req[63:62] == 2'd0 && l2_req[57:56] == 2'd0 &&
+        l2_req[31:0] == ahead_tile) begin
+      ahead_armed = 0;
+      if (queued_cpl_valid) begin
+        ahead_blocked = 1;
+      end else begin
+        early_cpl_valid <= 1;
+        early_cpl       <= {2'd0, l2_req[54:48], 2'd1, 21'd0};
+        reference.stale_sent++;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       completions.delete();
       acks.delete();
       credit_due.delete();
-      wb_offered      <= 0;
-      l2_req_credit   <= garbage_in_reset && random.chance(50);
-      l2_cpl_valid    <= garbage_in_reset && random.chance(50);
-      l2_cpl          <= random.next();
-      l2_wb_ready     <= random.chance(50);
-      l2_wb_ack_valid <= garbage_in_reset && random.chance(50);
-      l2_wb_ack       <= 6'(random.next());
+      wb_offered       <= 0;
+      l2_req_credit    <= garbage_in_reset && random.chance(50);
+      queued_cpl_valid <= garbage_in_reset && random.chance(50);
+      queued_cpl       <= random.next();
+      l2_wb_ready      <= random.chance(50);
+      l2_wb_ack_valid  <= garbage_in_reset && random.chance(50);
+      l2_wb_ack        <= 6'(random.next());
     end else begin
       int pick;
 
@@ -209,6 +283,7 @@ module zts_l2_model (
         item.sector  = int'(l2_req[57:56]);
         item.content = content;
         requests_seen++;
+        if (log_requests) request_log.push_back('{reference.cycle, l2_req});
         if (item.kind == 1) begin
           item.word = {2'd1, item.entry[6:0], 2'd0, 5'd0, reference.line_formats(item.line)};
           item.due  = reference.cycle - 1 + random.range(fetch_latency_min, fetch_latency_max);
@@ -235,10 +310,11 @@ module zts_l2_model (
         completion_t item;
         item = completions[pick];
         completions.delete(pick);
-        l2_cpl_valid <= 1;
-        l2_cpl       <= item.word;
+        queued_cpl_valid <= 1;
+        queued_cpl       <= item.word;
         if (item.stale) begin
           reference.stale_sent++;
+          stale_cycle = reference.cycle + 1;
         end else if (item.kind == 0) begin
           reference.on_sector_completion(item.tile, item.slot, item.entry, item.sector, item.content);
           sector_completions++;
@@ -246,9 +322,10 @@ module zts_l2_model (
           reference.on_fetch_completion(item.entry, item.line);
         end
       end else begin
-        l2_cpl_valid <= 0;
-        l2_cpl       <= random.next();
+        queued_cpl_valid <= 0;
+        queued_cpl       <= random.next();
       end
+      if (early_cpl_valid) ahead_cycle = reference.cycle;
 
       // Credit, one a cycle
       if (credit_due.size() > 0 && credit_due[0] <= reference.cycle) begin

@@ -527,6 +527,17 @@ module zts_tb;
     return 0;
   endfunction
 
+  // Place in the model's request log of the first request of a kind,
+  // address and sector, -1 if there is none.
+  function automatic int logged_request(int kind, logic [31:0] address, int sector);
+    foreach (u_l2.request_log[i]) begin
+      logic [63:0] word;
+      word = u_l2.request_log[i].word;
+      if (int'(word[63:62]) == kind && word[31:0] == address && int'(word[57:56]) == sector) return i;
+    end
+    return -1;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Model settings
   // --------------------------------------------------------------------------
@@ -2212,6 +2223,145 @@ module zts_tb;
   // Stale returns
   // --------------------------------------------------------------------------
 
+  // Fails on any token, or on a sector request of the tile, within the
+  // given number of cycles.
+  task automatic expect_held(logic [31:0] tile, int count, string where);
+    for (int i = 0; i < count; i++) begin
+      @(posedge clk);
+      if (dt_token_valid) begin
+        reference.fail($sformatf("%s: token %h offered", where, dt_token));
+        break;
+      end
+      if (l2_req_valid && l2_req[63:62] == 2'd0 && l2_req[31:0] == tile) begin
+        reference.fail($sformatf("%s: sector %0d of tile %h requested", where, l2_req[57:56], tile));
+        break;
+      end
+    end
+  endtask
+
+  // A completion for sector 1 of a fill, in the cycle of the fill's sector-0
+  // request, is one cycle ahead of the sector-1 request and is stale. The
+  // token waits for the real completion of sector 1.
+  task automatic case_sector_answered_ahead(string where);
+    logic [31:0] tile;
+    longint      want;
+    int          first;
+    int          second;
+    quiet_models();
+    tile = set_tile(1, 45, 6, fresh_region());
+    reference.set_format(tile, 2);
+    u_l2.hold(tile);
+    u_l2.request_log.delete();
+    u_l2.log_requests = 1;
+    u_l2.answer_next_sector(tile);
+    want = u_dt.taken + 1;
+    send_tile(tile);
+    `ZTS_WAIT(u_l2.ahead_cycle >= 0 || u_l2.ahead_blocked, 2000, {where, ": sector 0 request"})
+    cycles(8);
+    u_l2.log_requests = 0;
+
+    // Stray beside sector 0, sector 1 in the next cycle
+    first  = logged_request(0, tile, 0);
+    second = logged_request(0, tile, 1);
+    if (u_l2.ahead_blocked)
+      reference.fail($sformatf("%s: stray completion not sent, the model had a completion in its cycle", where));
+    else if (first < 0 || second < 0 || u_l2.request_log[first].cycle != u_l2.ahead_cycle ||
+             u_l2.request_log[second].cycle != u_l2.ahead_cycle + 1 ||
+             u_l2.request_log[second].word[54:48] != u_l2.request_log[first].word[54:48])
+      reference.fail($sformatf("%s: sector 1 of tile %h not requested in the cycle after the stray completion in cycle %0d",
+                               where, tile, u_l2.ahead_cycle));
+
+    // Sector 0 returned, sector 1 held
+    u_l2.release_sector(tile, 0, reference.cycle);
+    fork
+      expect_register(ADDRESS_STALE, 32'(reference.stale_sent), {where, " STALE with sector 1 held"});
+      expect_held(tile, 100, {where, " with sector 1 held"});
+    join
+
+    // Sector 1 returned
+    u_l2.release_address(tile, reference.cycle);
+    wait_tokens(want, 500, where);
+    wait_quiet(1000, where);
+    check_counters(where);
+  endtask
+
+  // A metadata completion for a fetch entry, in the cycle before the entry's
+  // request is on l2_req, is stale and the fetch waits for its real
+  // completion. From a core reset with quiet models the block repeats
+  // itself, so a first pass finds the request's cycle after the record is
+  // taken and a second pass puts the stray one cycle ahead of it.
+  task automatic case_fetch_answered_ahead(string where);
+    logic [31:0] tile;
+    logic [28:0] line;
+    longint      accepted;
+    longint      offset;
+    longint      target;
+    longint      want;
+    int          found;
+    int          entry;
+    quiet_models();
+    u_l2.credit_min = 3;
+    u_l2.credit_max = 3;
+    tile = set_tile(2, 61, 3, fresh_region());
+    line = tile_line(tile);
+    reference.set_format(tile, 1);
+
+    // First pass
+    core_reset(core_reset_cycles);
+    cycles(40);
+    u_l2.request_log.delete();
+    u_l2.log_requests = 1;
+    accepted = u_rast.accepted;
+    send_tile(tile);
+    `ZTS_WAIT(u_rast.accepted != accepted, 100, {where, ": first record"})
+    `ZTS_WAIT(logged_request(1, 32'(line), 0) >= 0, 1000, {where, ": first fetch"})
+    found  = logged_request(1, 32'(line), 0);
+    offset = u_l2.request_log[found].cycle - reference.accept_cycle_of[tile];
+    entry  = int'(u_l2.request_log[found].word[54:48]);
+    reference.log($sformatf("%s: fetch entry %0d on l2_req %0d cycles after its record", where, entry, offset));
+    wait_quiet(1000, {where, " first pass"});
+    check_counters({where, " first pass"});
+
+    // Second pass, the real completion held
+    core_reset(core_reset_cycles);
+    cycles(40);
+    u_l2.hold(32'(line));
+    u_l2.request_log.delete();
+    accepted = u_rast.accepted;
+    want = u_dt.taken + 1;
+    send_tile(tile);
+    `ZTS_WAIT(u_rast.accepted != accepted, 100, {where, ": second record"})
+    target = reference.accept_cycle_of[tile] + offset - 1;
+    if (target - 1 <= reference.cycle)
+      reference.fail($sformatf("%s: fetch request %0d cycles after its record leaves no time for the stray", where, offset));
+    else
+      u_l2.inject_completion_in({2'd1, 7'(entry), 2'd0, 5'd0, ~reference.line_formats(line)}, target);
+    `ZTS_WAIT(logged_request(1, 32'(line), 0) >= 0, 1000, {where, ": second fetch"})
+    u_l2.log_requests = 0;
+    found = logged_request(1, 32'(line), 0);
+    if (u_l2.stale_cycle != target || u_l2.request_log[found].cycle != target + 1 ||
+        int'(u_l2.request_log[found].word[54:48]) != entry)
+      reference.fail($sformatf("%s: stray for fetch entry %0d in cycle %0d, not one cycle ahead of the request of entry %0d in cycle %0d",
+                               where, entry, u_l2.stale_cycle, int'(u_l2.request_log[found].word[54:48]),
+                               u_l2.request_log[found].cycle));
+
+    // Fetch held
+    fork
+      begin
+        cycles(8);
+        expect_register(ADDRESS_STALE, 32'(reference.stale_sent), {where, " STALE with the fetch held"});
+      end
+      expect_held(tile, 120, {where, " with the fetch held"});
+    join
+
+    // Fetch returned
+    u_l2.release_address(32'(line), reference.cycle);
+    wait_tokens(want, 500, where);
+    wait_quiet(1000, where);
+    check_counters(where);
+    quiet_models();
+  endtask
+
   task automatic test_stale();
     random_source random;
     logic [31:0]  tile;
@@ -2251,6 +2401,11 @@ module zts_tb;
     u_l2.inject_completion({2'd0, 7'(entry), 2'd0, 21'd0});
     cycles(30);
     check_counters("stale sectors");
+
+    // Completions one cycle ahead of their requests
+    case_sector_answered_ahead("stale sector ahead");
+    case_fetch_answered_ahead("stale fetch ahead");
+
     random_traffic(random, 300, 1);
     wait_quiet(8000, "after stale");
     check_counters("stale after");
