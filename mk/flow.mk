@@ -5,6 +5,9 @@
 FLOW_BUILD   := $(abspath $(BUILD))/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/zts/base
 FLOW_THREADS := 8
+# The full sign-off run holds its tools' memory side by side, so its
+# parallelism stays at 8 when the flow is given more threads.
+SIGNOFF_THREADS := 8
 
 # RTL from design.json unless named on the command line
 ZTS_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -317,7 +320,7 @@ signoff:
 	$(MAKE) -k flow-checks || status=1; \
 	$(MAKE) -k flow-checks-fails || status=1; \
 	$(MAKE) reset-xsim || status=1; \
-	signoff run signoff/zts.toml --record --out $(SIGNOFF_OUT) -j $(FLOW_THREADS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	signoff run signoff/zts.toml --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_OUT).log; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-check-fails || status=1; \
