@@ -196,7 +196,12 @@ Run                              Covers                                         
 ``test=stale``                   DR-09                                          Completions for free entries, unrequested and
                                                                                 repeated sectors, acknowledgements for free
                                                                                 indices, retire notices for free tokens,
-                                                                                each counted in ``STALE``
+                                                                                each counted in ``STALE``; a sector completion
+                                                                                in the cycle of the fill's sector-0 request,
+                                                                                one cycle ahead of sector 1, and a metadata
+                                                                                completion one cycle ahead of its fetch
+                                                                                request, each counted while the real
+                                                                                completion is held, with no token before it
 ================================ ============================================== ===============================================
 
 The prefetch enable is observed at the ports: four pinned ways stall the
