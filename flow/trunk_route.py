@@ -669,6 +669,7 @@ missing = [net.getName() for net in unrouted if net.getWire() is None and net.ge
 if missing:
     fail(f"{len(missing)} trunk nets without wires after the trunk pass, first {missing[0]}")
 unrouted = [net for net in unrouted if net.getWire() is not None]
+wireless = [net for net in trunks if net.getWire() is None]
 trunks = [net for net in trunks if net.getWire() is not None]
 left = {net.getName(): strays(net) for net in trunks}
 left = {name: count for name, count in left.items() if count}
@@ -676,7 +677,8 @@ boxes += hold(unrouted)
 print(f"[INFO FLW-0942] Pass {trunk_pass}: held {len(trunks)} trunk nets as fixed metal "
       f"({boxes} shapes), {len(unrouted)} of them routed here; {sum(left.values())} shapes "
       f"below M6 away from the pins on {len(left)} nets"
-      + (f", first {next(iter(left))}." if left else "."))
+      + (f", first {next(iter(left))}" if left else "")
+      + f"; {len(wireless)} trunk nets without a wire.")
 
 
 design.writeDb(os.environ["ZTS_OUT"])

@@ -117,12 +117,14 @@ OPENROAD_PYTHON = openroad -python -no_splash -exit
 # last pass: the trunk passes. Later passes route again trunks that still
 # stray below M6 away from their pins, a set at a time whose strays lie in
 # no other's room, with M5 open only where their own via stacks stood in
-# the pass before. They stop once no trunk strays.
+# the pass before, and trunks that a pass left without a wire. They stop
+# once no trunk strays and every trunk has its wire.
 define flow_trunks
 	ZTS_THREADS=$(FLOW_THREADS) ZTS_DB=$(1) ZTS_OUT=$(2) ZTS_DRC=$(FLOW_BUILD)/$(3)_drc.rpt ZTS_TRUNK_PASS=1 \
 	$(OPENROAD_PYTHON) flow/trunk_route.py > $(FLOW_BUILD)/$(3).out 2>&1 && \
 	for pass in $$(seq 2 $(4)); do \
-	    grep -a 'FLW-0942' $(FLOW_BUILD)/$(3).out | tail -1 | grep -q '; 0 shapes below M6' && break; \
+	    grep -a 'FLW-0942' $(FLOW_BUILD)/$(3).out | tail -1 | \
+	        grep -q '; 0 shapes below M6 .*; 0 trunk nets without a wire\.$$' && break; \
 	    ZTS_THREADS=$(FLOW_THREADS) ZTS_DB=$(2) ZTS_OUT=$(2) ZTS_DRC=$(FLOW_BUILD)/$(3)_drc.rpt ZTS_TRUNK_PASS=$$pass \
 	    $(OPENROAD_PYTHON) flow/trunk_route.py >> $(FLOW_BUILD)/$(3).out 2>&1 || exit 1; done
 endef
