@@ -214,7 +214,7 @@ ci-flow: place early check-floorplan check-floorplan-fails
 
 FLOW_SCAN := $(FLOW_BUILD)/scan
 
-.PHONY: scan-shift scan-shift-fails check-rules check-rules-fails final-parasitics check-clocks \
+.PHONY: scan-shift scan-shift-fails check-rules check-rules-fails check-drc-rule check-drc-rule-fails final-parasitics check-clocks \
 	check-clocks-fails check-size check-size-fails flow-checks flow-checks-fails signoff images placed-image
 
 scan-shift: finish
@@ -299,9 +299,28 @@ check-size-fails: finish
 check-clocks-fails: final-parasitics
 	$(call flow_check_fails,clocks,clocks_bad.tcl,core_skew parasitics,ZTS_CORNER=slow ZTS_MODE=func ZTS_SPEF=$(FLOW_FINAL_SIGNOFF)/parasitics/SS.spef)
 
-flow-checks: scan-shift check-rules check-clocks check-size
+# Sign-off's deck runs on windows of the GDS, whose edges cut supply via
+# stacks: this rule is run again on the whole layout.
+DRC_RULE := V7.M7.EN.1
 
-flow-checks-fails: scan-shift-fails check-rules-fails check-clocks-fails check-size-fails
+check-drc-rule: finish
+	@mkdir -p $(FLOW_CHECKS)
+	$(PYTHON_EXE) scripts/check_drc_rule.py $(DRC_RULE) $(FLOW_BUILD)/final.gds $(FLOW_CHECKS)/drc_rule
+
+check-drc-rule-fails:
+	@mkdir -p $(FLOW_CHECKS)
+	$(PYTHON_EXE) tests/cases/drc_rule_bad.py $(FLOW_CHECKS)/drc_rule_bad.gds
+	@if $(PYTHON_EXE) scripts/check_drc_rule.py $(DRC_RULE) $(FLOW_CHECKS)/drc_rule_bad.gds \
+	        $(FLOW_CHECKS)/drc_rule_bad > $(FLOW_CHECKS)/drc_rule_bad.log 2>&1; then \
+	    echo "check-drc-rule-fails: the check passed a faulty layout"; exit 1; fi
+	@grep -q '^FAIL  drc_rule     $(DRC_RULE): 1 markers' $(FLOW_CHECKS)/drc_rule_bad.log || \
+	    { cat $(FLOW_CHECKS)/drc_rule_bad.log; echo "check-drc-rule-fails: the marker was not found"; exit 1; }
+	@cat $(FLOW_CHECKS)/drc_rule_bad.log
+	@echo "check-drc-rule-fails: fault caught"
+
+flow-checks: scan-shift check-rules check-clocks check-size check-drc-rule
+
+flow-checks-fails: scan-shift-fails check-rules-fails check-clocks-fails check-size-fails check-drc-rule-fails
 
 # ----------------------------------------------------------------------------
 # Sign-off
