@@ -101,20 +101,20 @@ the edges given below.
 
 The pins are placed by interface, as the table shows. Positions are the
 span of the pin centres along the edge, measured from the origin in the
-release run flow-17.
+release run flow-19.
 
 ============= ============================================== ===== ========================
 Edge          Ports                                          Layer Span along the edge (um)
 ============= ============================================== ===== ========================
-West          ``rast_*`` (66)                                M4    27.660 to 33.900 (y)
-West          ``dt_*`` (45)                                  M4    109.260 to 139.788 (y)
-East          ``l2_cpl*`` (33), ``l2_wb*`` (73)              M4    3.180 to 25.548 (y)
-East          ``l2_req*`` (66)                               M4    117.612 to 123.852 (y)
-North         ``ahb_*`` (86)                                 M5    81.324 to 131.244 (x)
-North         ``hresetn``, ``hclk``                          M5    132.300, 132.396 (x)
-South         ``scan_en``, ``scan_in[8:0]``                  M5    92.364 to 93.228 (x)
-South         ``rst_n``, ``clk``                             M5    104.364, 104.460 (x)
-South         ``scan_out[8:0]``, ``test_mode``               M5    109.356 to 110.220 (x)
+West          ``rast_*`` (66)                                M4    29.580 to 35.820 (y)
+West          ``dt_*`` (45)                                  M4    111.180 to 116.844 (y)
+East          ``l2_cpl*`` (33), ``l2_wb*`` (73)              M4    3.180 to 27.468 (y)
+East          ``l2_req*`` (66)                               M4    119.532 to 125.772 (y)
+North         ``ahb_*`` (86)                                 M5    85.164 to 135.084 (x)
+North         ``hresetn``, ``hclk``                          M5    136.236, 136.332 (x)
+South         ``scan_en``, ``scan_in[8:0]``                  M5    96.204 to 97.068 (x)
+South         ``rst_n``, ``clk``                             M5    108.204, 108.300 (x)
+South         ``scan_out[8:0]``, ``test_mode``               M5    113.196 to 114.060 (x)
 ============= ============================================== ===== ========================
 
 Signal pins and wiring use M1 to M7. The supply is brought in on M9, and M8
@@ -123,7 +123,7 @@ and M9 carry only power.
 4.3 Supply
 ----------
 
-``VDD`` and ``VSS`` each have 19 pins on M9, straps 1.6 um wide at a pitch of
+``VDD`` has 19 pins and ``VSS`` 20 on M9, straps 1.6 um wide at a pitch of
 10.88 um running across the block, and the top level must connect every one
 of them. The block's own static drop at the workload's power, fed at those
 pins, is given below from sign-off's analysis of the release run. It is the
@@ -133,8 +133,8 @@ drop within the rest.
 ======= ============== ================================
 Rail    Drop           Worst place
 ======= ============== ================================
-``VDD`` 0.84% (5.9 mV) ``u_ingress.u_queue_odd`` memory
-``VSS`` 0.76% (5.3 mV) ``u_tracker.g_payload`` memory
+``VDD`` 0.84% (5.9 mV) ``u_ingress.u_queue_even`` memory
+``VSS`` 0.79% (5.6 mV) ``u_tracker.g_payload`` memory
 ======= ============== ================================
 
 4.4 Reserved tracks
@@ -142,7 +142,7 @@ Rail    Drop           Worst place
 
 One M7 track in five, over the whole outline, is reserved for the GPU's
 top-level routes. The reserved tracks are the vertical M7 tracks at x =
-0.016 + 0.32 k um (k = 0 to 664), 665 in all. The block places no shape on
+0.016 + 0.32 k um (k = 0 to 688), 689 in all. The block places no shape on
 them, and its abstract leaves a strip of 0.096 um open over each of them
 through the M7 obstruction, so the top level can route across the block on
 them. M1 to M6 are obstructed over the whole block, and M8 only where the
@@ -154,24 +154,24 @@ grid's straps lie.
 The clock arrival at the port registers, from each clock port, is given
 below from sign-off's timing of the release run in function mode. The port
 budgets count from the mean arrival, so the top level should balance its
-clock to the block at that figure. The last column gives the latest port
-register's arrival over the mean.
+clock to the block at that figure. The last column gives the largest
+difference of a port register's arrival from the mean.
 
 ========= ====== ========================= ======================
-Clock     Corner Mean arrival (ps)         Latest over mean (ps)
+Clock     Corner Mean arrival (ps)         Largest difference (ps)
 ========= ====== ========================= ======================
-``clk``   SS     350.0                     44.8
-``clk``   TT     254.3                     38.7
-``clk``   FF     200.3                     35.9
-``hclk``  SS     86.7                      9.9
-``hclk``  TT     63.1                      8.9
-``hclk``  FF     50.2                      8.7
+``clk``   SS     366.3                     43.2
+``clk``   TT     264.4                     36.0
+``clk``   FF     207.4                     32.4
+``hclk``  SS     100.3                     1.7
+``hclk``  TT     72.7                      1.4
+``hclk``  FF     57.4                      1.3
 ========= ====== ========================= ======================
 
-Within the core domain the register arrivals spread over 72.3 ps at SS,
-60.2 ps at TT and 54.9 ps at FF (``make check-clocks`` on sign-off's
+Within the core domain the register arrivals spread over 69.1 ps at SS,
+56.3 ps at TT and 49.8 ps at FF (``make check-clocks`` on sign-off's
 extraction), against a limit of 80 ps, and the registers of the ``rast_``,
-``dt_`` and ``l2_`` ports lie within 13.7 ps of their mean at SS.
+``dt_`` and ``l2_`` ports lie within 12.7 ps of their mean at SS.
 
 4.6 Timing at the ports
 -----------------------
@@ -206,7 +206,7 @@ allow for it.
 ===== ================ ================= ========== ==============
 Chain Input            Output            Clock      Flops
 ===== ================ ================= ========== ==============
-0-7   ``scan_in[n]``   ``scan_out[n]``   ``clk``    1,536 or 1,537
+0-7   ``scan_in[n]``   ``scan_out[n]``   ``clk``    1,537 or 1,538
 8     ``scan_in[8]``   ``scan_out[8]``   ``hclk``   74
 ===== ================ ================= ========== ==============
 
@@ -221,14 +221,14 @@ release run.
 =================================== =================================================== ===================
 File                                Contents                                            Size (bytes)
 =================================== =================================================== ===================
-``zts.gds``                         Layout with fill, the platform's layer map          127,101,676
-``zts.lef``                         Abstract: outline, pins, supply pins, obstructions  95,942
+``zts.gds``                         Layout with fill, the platform's layer map          128,745,886
+``zts.lef``                         Abstract: outline, pins, supply pins, obstructions  97,110
 ``zts_SS.lib``, ``_TT``, ``_FF``    Timing models in function mode, one a corner        about 280,000 each
-``zts.v``                           Netlist of the final layout                         14,463,320
-``zts.pg.v``                        Netlist with supply connections                     19,395,668
-``zts_SS.spef``, ``_TT``, ``_FF``   Sign-off's extraction of the final layout           155,920,732 each
+``zts.v``                           Netlist of the final layout                         14,681,739
+``zts.pg.v``                        Netlist with supply connections                     19,735,185
+``zts_SS.spef``, ``_TT``, ``_FF``   Sign-off's extraction of the final layout           157,056,971 each
 ``zts_func.sdc``, ``zts_shift.sdc`` Constraints of each mode, as sign-off reads them    5,426 and 5,394
-``zts_rules.rpt``                   Rule check of the final layout                      288
+``zts_rules.rpt``                   Rule check of the final layout                      307
 ``MANIFEST.txt``, ``README.txt``    File list with sizes and SHA-256, notes             \-
 =================================== =================================================== ===================
 
@@ -241,13 +241,19 @@ The views carry the caveats below.
 - The models keep the late clock-to-output only, so output hold at the top
   level reads 6 to 28 ps better than the block's own timing. The top level
   needs a hold margin of that size on the block's outputs.
-- Hold inside the block is met by 8.5 ps at least at FF in the release
-  run (from a bank-1 register into the write data of the memory
-  ``u_bank1.u_way23``). The last ECO round gives endpoints that it reads
-  under 10 ps a buffer of their own where setup has room; this one read
-  over 10 ps in the round and 8.5 ps at sign-off, after the round's
-  routing. Flat timing at a top level can read hold inside a block a few
-  ps worse than the block alone.
+- Hold inside the block is met by 10.0 ps at least at FF in the release
+  run (a scan hop between two request-port registers of the tracker).
+  Flat timing at a top level can read hold inside a block a few ps worse
+  than the block alone.
+- The SS timing model reads the clock-to-output arc of ``l2_req_valid``
+  3.3 ps better than the block's own timing (slack -77.4 against
+  -80.6 ps), beyond the read-back's tolerance of 3 ps. The top level
+  should take that port's output path 3.3 ps later at SS than the model
+  gives.
+- The final layout of the release run has one clock trunk net
+  (``clknet_0_u_release.g_table[3].gated_clk``) routed partly below M6,
+  against the product's clock-trunk rule, so the rule check in
+  ``zts_rules.rpt`` fails.
 - Sign-off extracts ASAP7 with one set of resistances and capacitances, so
   the SPEF of the three corners are the same file.
 - The abstract was read back and compared with the layout, but no top-level

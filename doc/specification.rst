@@ -964,12 +964,14 @@ later pass routes it again with each of M2 to M5 open only where its own
 metal of that layer stood at its pins in the pass before, and only
 together with strays that have no stray shape in each other's room; the
 router stops such a pass at 20 iterations, and a net it leaves with a
-violation loses its wire to the next pass. The route stage makes up to 12
-such passes, the first ECO round up to six and the second one, and the
-hold's release gives the trunks their guides back so that the ECO rounds'
-passes can route them again. The rule is met in release run flow-17: no
-trunk shape below M6 away from its pins (328 shapes on 26 nets in
-flow-15, 2,136 on 124 in flow-14).
+violation loses its wire to the next pass. The passes stop once no trunk
+strays and every trunk has its wire. The route stage makes up to 12 such
+passes, the first ECO round up to six and the second one, and the hold's
+release gives the trunks their guides back so that the ECO rounds' passes
+can route them again. In release run flow-19, made before the passes
+waited for every trunk's wire, one trunk that the first ECO round's last
+pass left without a wire was routed with the other nets and has 194 shapes
+below M6 away from its pins, the rule's one miss.
 
 Clock gates are ``zts_clock_gate`` instances (an ICG cell with a test
 enable) on registers that hold for many cycles: the tracker entries, the

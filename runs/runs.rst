@@ -57,6 +57,11 @@ flow-17  2964e9e   route        -49.5    \-         -6.1    0        0     \-   
 flow-17  2964e9e   final        +26.1    0          +8.5    0        0     80962  59.0 %
 flow-18  2964e9e+  cts          +1.2     0          +4.3    \-       \-    82312  60.1 %
 flow-18  2964e9e+  groute       +30.1    0          -21.8   0        \-    82576  60.2 %
+flow-19  6da0964   place        +36.2    0          -7.5    0.19     \-    71566  51.7 %
+flow-19  6da0964   cts          -12.7    -116       -11.3   \-       \-    80362  55.6 %
+flow-19  6da0964   groute       +11.3    0          -22.7   0        \-    80730  55.7 %
+flow-19  6da0964   route        -37.2    \-         +0.2    0        0     \-     \-
+flow-19  6da0964   final        +26.6    0          +10.0   0        0     80937  55.8 %
 ======== ========= ============ ======== ========== ======= ======== ===== ====== =======
 
 Runs flow-01 to flow-03 used RTL from the working tree on top of commit
@@ -153,3 +158,16 @@ Run flow-18 is the trial of flow-17.rst, section 8: the release window's
 clock gates cloned by location in the tree stage's first hook, on
 flow-15's placed database, from the working tree on top of 2964e9e. It
 was judged at global routing and by a first trunk pass, and not carried.
+
+Run flow-19 is the release run of release 2.0 (flow-19.rst): one
+``make signoff FLOW_THREADS=14`` from a clean clone of 6da0964 with an
+empty build, on the RTL of 91c7036 and the outline of 7c53b4e (220.320 by
+146.880 um, placement starting at 52.05% with scan flops and taps). Its
+route row is sign-off's extraction of the routed database as the first
+ECO round read it, and its final row the release's layout on sign-off's
+extraction. Its sign-off run failed only on DRC rule V7.M7.EN.1, whose
+14 markers lie on supply via stacks that the deck's windows hold in part
+(0 on the whole GDS). Its layout misses the clock-trunk rule on one net
+(194 shapes), which the trunk passes' stop rule of dacf7ea, not yet run
+in a layout, addresses, and its SS Liberty view reads one output arc
+3.3 ps optimistic.
