@@ -123,7 +123,7 @@ Other targets:
 | `make cts groute route eco eco2 finish` | Clock tree, routing (clock trunks first), two ECO rounds each on the sign-off extraction of the layout before it, fill and GDS |
 | `make flow-checks` | The project's own checks on the final layout: scan shift, rules, skew (on sign-off's extraction, `make final-parasitics`), size |
 | `make flow-checks-fails` | Each of those checks on its bad case |
-| `make signoff` | The whole flow from a clean build, the project's checks with their bad cases, `signoff run` in full and the hand-off; the release runs as `make signoff FLOW_THREADS=14` (about 4.5 hours on 15 cores) |
+| `make signoff` | The whole flow from a clean build, the project's checks with their bad cases, `signoff run` in full and the hand-off; the release runs as `make signoff FLOW_THREADS=14` (about 4.75 hours on 15 cores) |
 | `make handoff` | The hand-off views from the final layout into `build/handoff`, each read back |
 | `make check-drc-rule` | DRC rule V7.M7.EN.1 of the kit's deck, flat on the whole final GDS (in `make flow-checks`) |
 | `make handoff-check-fails` | Each read-back of the hand-off run on its bad input |
