@@ -166,7 +166,9 @@ flat on the whole final GDS with no windows, gives 0 markers
 the GDS of windows 14 and 31 it gives 10 markers each, and on windows 12
 and 42, which hold the stacks whole, none. The row stands in
 ``signoff/pending`` with a ``tool:`` reason, and ``make check-drc-rule``
-stands in for the rule from 945b151 on.
+stands in for the rule from 945b151 on. ``signoff run --only drc`` on the
+same layout with that row listed reads the same 14 markers as open
+(``open: drc``).
 
 ================================ ======================================
 Figure                           Sign-off

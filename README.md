@@ -14,7 +14,7 @@ This is release 2.0 of the block, made by run flow-19: one
 an empty build. It is not signed off. `signoff run` passes 27 checks and
 fails one item, rule V7.M7.EN.1 of the DRC deck, whose 14 markers are an
 artifact of the deck's windows (below) and stand as a `tool:` row in
-`signoff/pending`, so that the run reads SIGNOFF OPEN with that list.
+`signoff/pending`, which `signoff run --only drc` reads as open.
 Every project check passes but two, which stand in `signoff/pending`: the
 product's clock-trunk rule (194 shapes below M6 on one trunk net), and the
 hand-off's Liberty read-back at SS (one arc 3.3 ps optimistic). Every
