@@ -10,9 +10,11 @@ more than the tolerance, or when a path is missing on either side."""
 
 import sys
 
-# The model stands in for the driver's reduced RC load with a lumped load
-# table, which reads 0.6 to 2.1 ps off at SS on the output paths of flow-08.
-# Input checks match to the printed digit.
+# The output tables are timed on the block at the top's load (the hand-off's
+# timing script), and the model interpolates between their indices: on the
+# layout of release run flow-19 the SS output paths read within 0.2 ps of the
+# block's, and the writer's own tables, which leave the top's load off the
+# port wire, up to 3.3 ps early. Input checks match to the printed digit.
 TOLERANCE_PS = 3.0
 
 # The writer keeps the late clock-to-output only, so hold at an output is a
