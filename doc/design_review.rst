@@ -126,16 +126,15 @@ ID     Severity Failing case                                     Fix            
 R4-1   Medium   The flops of banks 0 and 1 sit about 80 um east  Columns swapped at placement (flow-09); bank     flow-09, not kept; the
                 of their macros, and the one setup miss runs     paths to the hazard unit and the tracker lost    miss is R4-8
                 from bank 1 to the hazard unit                   19 to 70 ps, so the columns stay
-R4-2   High     4,548 shapes of 441 clock trunk nets lie below   V6 cuts counted as trunk metal; trunk guides     flow-19, open: 194
-                M6 (3,120 once the V6 cuts between M6 and M7     below M6 moved to M6 and M7; trunks routed       shapes on 1 net left
-                are counted as trunk metal)                      first, alone, with M2 to M5 blocked outside pin  without a wire by the
-                                                                 windows, and held fixed while the rest routes;   last pass (0 in flow-17)
-                                                                 strays routed again, a set at a time that keeps
-                                                                 out of each other's room, with each layer open
+R4-2   High     4,548 shapes of 441 clock trunk nets lie below   V6 cuts counted as trunk metal; trunk guides     flow-20, open: 194
+                M6 (3,120 once the V6 cuts between M6 and M7     below M6 moved to M6 and M7; trunks routed       shapes on 1 net that
+                are counted as trunk metal)                      first, alone, with M2 to M5 blocked outside pin  no pass could route
+                                                                 windows, and held fixed while the rest routes;   clean among four
+                                                                 strays routed again, a set at a time that keeps  neighbouring window
+                                                                 out of each other's room, with each layer open   trunks (0 in flow-17)
                                                                  only at their own stack metal; guides kept
                                                                  through the hold's release for the ECO rounds;
-                                                                 passes wait for every trunk's wire (dacf7ea,
-                                                                 not yet laid out)
+                                                                 passes wait for every trunk's wire (dacf7ea)
 R4-3   High     Core skew 110.2 ps at SS and port registers      Split leaves fed from the net above the leaf;    flow-13, closed: 72.8,
                 28.6 ps from their mean; the leaf-split buffers  balance after the leaf repairs and again in the  58.5 and 51.5 ps; port
                 add a stage                                      ECO round; the check reads sign-off's            registers within 11.6

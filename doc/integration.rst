@@ -101,7 +101,7 @@ the edges given below.
 
 The pins are placed by interface, as the table shows. Positions are the
 span of the pin centres along the edge, measured from the origin in the
-release run flow-19.
+release run flow-20.
 
 ============= ============================================== ===== ========================
 Edge          Ports                                          Layer Span along the edge (um)
@@ -239,17 +239,18 @@ The views carry the caveats below.
 - The timing models are in function mode and carry no on-chip variation
   derate. The top level applies its own derate to the block instance.
 - The models keep the late clock-to-output only, so output hold at the top
-  level reads 6 to 28 ps better than the block's own timing. The top level
+  level reads 6 to 34 ps better than the block's own timing. The top level
   needs a hold margin of that size on the block's outputs.
 - Hold inside the block is met by 10.0 ps at least at FF in the release
   run (a scan hop between two request-port registers of the tracker).
   Flat timing at a top level can read hold inside a block a few ps worse
   than the block alone.
-- The SS timing model reads the clock-to-output arc of ``l2_req_valid``
-  3.3 ps better than the block's own timing (slack -77.4 against
-  -80.6 ps), beyond the read-back's tolerance of 3 ps. The top level
-  should take that port's output path 3.3 ps later at SS than the model
-  gives.
+- Each clock-to-output table is the block's own timing at the top's load:
+  at every index above the output's pin capacitance, the output was timed
+  on the block with the index less that capacitance on its port, so the
+  wire between the output buffer and the pin carries the load. Indices
+  under the pin capacitance, which no top can reach, keep the values of
+  OpenSTA's model writer.
 - The final layout of the release run has one clock trunk net
   (``clknet_0_u_release.g_table[3].gated_clk``) routed partly below M6,
   against the product's clock-trunk rule, so the rule check in

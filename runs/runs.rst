@@ -62,6 +62,11 @@ flow-19  6da0964   cts          -12.7    -116       -11.3   \-       \-    80362
 flow-19  6da0964   groute       +11.3    0          -22.7   0        \-    80730  55.7 %
 flow-19  6da0964   route        -37.2    \-         +0.2    0        0     \-     \-
 flow-19  6da0964   final        +26.6    0          +10.0   0        0     80937  55.8 %
+flow-20  207208e   place        +36.2    0          -7.5    0.19     \-    71566  51.7 %
+flow-20  207208e   cts          -12.7    -116       -11.3   \-       \-    80362  55.6 %
+flow-20  207208e   groute       +11.3    0          -22.7   0        \-    80730  55.7 %
+flow-20  207208e   route        -37.2    \-         +0.2    0        0     \-     \-
+flow-20  207208e   final        +26.6    0          +10.0   0        0     80937  55.8 %
 ======== ========= ============ ======== ========== ======= ======== ===== ====== =======
 
 Runs flow-01 to flow-03 used RTL from the working tree on top of commit
@@ -171,3 +176,13 @@ extraction. Its sign-off run failed only on DRC rule V7.M7.EN.1, whose
 (194 shapes), which the trunk passes' stop rule of dacf7ea, not yet run
 in a layout, addresses, and its SS Liberty view reads one output arc
 3.3 ps optimistic.
+
+Run flow-20 is the release run of release 2.1 (flow-20.rst): one
+``make signoff FLOW_THREADS=14`` from a clean clone of 207208e with an
+empty build, with the trunk passes' stop rule of dacf7ea, the flat DRC
+rule check of 945b151 and the hand-off's output tables of 207208e. Its
+stages give flow-19's figures throughout. The stop rule made the first
+ECO round run two more trunk passes, which could not route the one trunk
+left without a wire, so the clock-trunk rule misses on the same net
+(194 shapes). Its sign-off run reads OPEN on the DRC item that
+``signoff/pending`` lists, and every read-back of the hand-off passes.

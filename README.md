@@ -9,31 +9,26 @@ to the depth test in coverage order. It is one flat block in ASAP7 with 13
 SRAM macros, clocked at 875 MHz (`clk`) with a 400 MHz AHB-Lite port
 (`hclk`).
 
-This is release 2.0 of the block, made by run flow-19: one
-`make signoff FLOW_THREADS=14` from a clean checkout of commit 6da0964 with
+This is release 2.1 of the block, made by run flow-20: one
+`make signoff FLOW_THREADS=14` from a clean checkout of commit 207208e with
 an empty build. It is not signed off. `signoff run` passes 27 checks and
 fails one item, rule V7.M7.EN.1 of the DRC deck, whose 14 markers are an
 artifact of the deck's windows (below) and stand as a `tool:` row in
 `signoff/pending`, which `signoff run --only drc` reads as open.
-Every project check passes but two, which stand in `signoff/pending`: the
-product's clock-trunk rule (194 shapes below M6 on one trunk net), and the
-hand-off's Liberty read-back at SS (one arc 3.3 ps optimistic). Every
-other view of the hand-off is built and read back. Earlier releases are
-superseded (`runs/runs.rst`). Commits after 6da0964 change the flow in two
-places, the trunk passes' stop rule (dacf7ea) and a DRC rule run again on
-the whole layout (945b151), besides documents; `make signoff` has not been
-run with them.
+Every project check passes but one, the product's clock-trunk rule (194
+shapes below M6 on one trunk net), which stands in `signoff/pending`.
+Every view of the hand-off is built and read back. Earlier releases are
+superseded (`runs/runs.rst`).
 
-![Routed layout of release 2.0](doc/images/zts_routed.png)
+![Routed layout of release 2.1](doc/images/zts_routed.png)
 
-The picture is the routed layout of run flow-19, drawn by the scripts of
-`make images`.
+The picture is the routed layout of run flow-20, drawn by `make images`.
 The placed design of the same run, with the flops coloured by unit, is
 `doc/images/zts_placed.png`.
 
 ## Targets and results
 
-The table gives each target against the figure of release run flow-19.
+The table gives each target against the figure of release run flow-20.
 Timing through the macros rests on their typical-only views and is an
 estimate.
 
@@ -71,10 +66,9 @@ window's edge crosses: the window holds part of the stack's cuts, and the
 top or bottom cut it keeps has no M7 beyond it. The same rule of the kit's
 deck, run flat on the whole final GDS (`make check-drc-rule`, in
 `make flow-checks` from commit 945b151), finds 0 markers, and fails
-on a layout made of such a cut-out (`tests/cases/drc_rule_bad.py`). The
-hand-off's Liberty view at SS reads the clock-to-output arc of
-`l2_req_valid` 3.3 ps better than the block's own timing (slack -77.4
-against -80.6 ps), beyond the read-back's 3.0 ps.
+on a layout made of such a cut-out (`tests/cases/drc_rule_bad.py`).
+`signoff` 1.6d read the same 14 markers in flow-20's sign-off run, and
+again when run with `--only drc` on release 2.0's layout.
 
 The product's clock-trunk rule (trunks on M6 and M7 only, apart from the
 via stack at each pin) is met by routing the trunks first, alone, with M2
@@ -83,20 +77,24 @@ holding them as fixed metal while the other nets are routed
 (`flow/trunk_route.py`). Later passes route the strays again, a set at a
 time whose strays keep out of each other's room, with each of M2 to M5
 open only where the stray's own stack metal stood; the ECO rounds make
-such passes for the trunks they touch. In flow-19 the route stage left 41
-shapes on 3 nets and the first ECO round's passes none on the held trunks,
-but the fourth of those passes took the wire of one trunk
-(`clknet_0_u_release.g_table[3].gated_clk`) after a rule violation and the
-passes stopped, so the round's detailed routing routed it with the other
-nets, 194 shapes below M6. Commit dacf7ea, after the run, keeps the passes
-going while a trunk is without its wire. No layout has been made with it,
-so the miss stands in `signoff/pending` (`runs/flow-19.rst`, section 5).
+such passes for the trunks they touch, and the passes go on while a
+trunk is without its wire. In flow-20 the route stage left 41 shapes on 3
+nets and the first ECO round's passes none on the held trunks, but its
+fourth pass took the wire of one trunk
+(`clknet_0_u_release.g_table[3].gated_clk`) after a rule violation, and
+passes 5 and 6, routing it alone, could not route it clean: its only way
+up to M7 near some of its sinks runs on a track that four neighbouring
+window trunks hold. The round's detailed routing routed it with the other
+nets, 194 shapes below M6. The release unit's window clock trees overlap
+over the unit; a trial pass that routed the net together with those four
+trunks routed it, but left three of them without wires. The miss stands
+in `signoff/pending` (`runs/flow-20.rst`, section 3).
 
 The RTL is frozen at commit c1ec103 and changed once since, at commit
 91c7036, so that a completion one cycle ahead of its request is dropped
 and counted as stale (the Casablanca-ZTS specification, section 12). The
 runs that made the figures are in `runs/`, with the release run in
-`runs/flow-19.rst`. The integration notes (`doc/integration.rst`) describe
+`runs/flow-20.rst`. The integration notes (`doc/integration.rst`) describe
 the hand-off.
 
 ## Building and testing
@@ -123,7 +121,7 @@ Other targets:
 | `make cts groute route eco eco2 finish` | Clock tree, routing (clock trunks first), two ECO rounds each on the sign-off extraction of the layout before it, fill and GDS |
 | `make flow-checks` | The project's own checks on the final layout: scan shift, rules, skew (on sign-off's extraction, `make final-parasitics`), size |
 | `make flow-checks-fails` | Each of those checks on its bad case |
-| `make signoff` | The whole flow from a clean build, the project's checks with their bad cases, `signoff run` in full and the hand-off; the release runs as `make signoff FLOW_THREADS=14` (about 4.75 hours on 15 cores) |
+| `make signoff` | The whole flow from a clean build, the project's checks with their bad cases, `signoff run` in full and the hand-off; the release runs as `make signoff FLOW_THREADS=14` (about 4.5 hours on 15 cores) |
 | `make handoff` | The hand-off views from the final layout into `build/handoff`, each read back |
 | `make check-drc-rule` | DRC rule V7.M7.EN.1 of the kit's deck, flat on the whole final GDS (in `make flow-checks`) |
 | `make handoff-check-fails` | Each read-back of the hand-off run on its bad input |
