@@ -109,3 +109,8 @@ max    = 8                      # 7 cycles from the queue head, plus the ingress
 figure = "miss_sectors_per_cycle_per_64_entries"
 value  = "bench_miss_sectors_per_cycle * 64 / bench_tracker_entries"
 min    = 0.625                  # one sector every 1.6 cycles with 64 entries
+
+[[goal]]
+figure = "die_area_um2"
+min    = 32350
+max    = 32370                  # outline frozen in the repair round: 220.320 x 146.880 um die, 3:2, 52% at placement start
