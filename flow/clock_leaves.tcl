@@ -6,7 +6,8 @@
 # reach_um from the leaf driver move to BUFx12s of their own, one for each
 # group of such registers within twice that reach, over a few rounds. Where
 # the leaf driver is a buffer, the new buffer is fed from the buffer's input
-# net, so that the moved registers keep the leaf's depth. Slew is the late
+# net, so that the moved registers keep the leaf's depth, and the buffer
+# moves to the centre of the registers it keeps. Slew is the late
 # slew at the slow corner on the current parasitics, which the refresh
 # command renews between rounds.
 proc zts_split_slow_leaves {slew_ps reach_um rounds prefix refresh} {
@@ -14,6 +15,7 @@ proc zts_split_slow_leaves {slew_ps reach_um rounds prefix refresh} {
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {$reach_um * $dbu}]
     set split 0
+    set moved 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set slow_nets {}
         foreach pin [all_registers -clock_pins] {
@@ -68,8 +70,36 @@ proc zts_split_slow_leaves {slew_ps reach_um rounds prefix refresh} {
                 }
                 incr round_split
             }
+
+            # The buffer keeps the registers within reach and moves to their
+            # centre. Left where the tree put it, at a branch point that may
+            # lie over a memory, the legalizer lines such buffers up along
+            # the memory's edge: in flow-20, 64 release-table leaves stood in
+            # one column 1.6 um wide east of a tag bank, and their trunks
+            # competed for the few M7 tracks over it.
+            if {$parent ne ""} {
+                set sum_x 0
+                set sum_y 0
+                set count 0
+                foreach iterm [[$driver getNet] getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    lassign [$iterm getAvgXY] found x y
+                    if {!$found} continue
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    incr count
+                }
+                if {$count} {
+                    set box [$driver_inst getBBox]
+                    $driver_inst setLocation \
+                        [expr {round($sum_x / double($count) - [$box getDX] / 2.0)}] \
+                        [expr {round($sum_y / double($count) - [$box getDY] / 2.0)}]
+                    $driver_inst setPlacementStatus PLACED
+                    incr moved
+                }
+            }
         }
-        utl::info FLW 979 "Leaf split round $round: [dict size $slow_nets] leaf nets over $slew_ps ps, $round_split buffers."
+        utl::info FLW 979 "Leaf split round $round: [dict size $slow_nets] leaf nets over $slew_ps ps, $round_split buffers, $moved leaf buffers moved so far."
         incr split $round_split
         if {!$round_split} break
         eval $refresh
