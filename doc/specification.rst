@@ -993,8 +993,9 @@ The outline is a 3:2 rectangle of 220.320 by 146.880 um (32,361 um2) on the
 placement grid, with a core of 216.000 by 142.560 um (30,793 um2) 2.16 um
 inside it. It was sized so that the netlist that placement starts from, with
 its scan flops and taps (10,939 um2 of cells) and the macros (5,090 um2),
-fills 52% of the core, and is held at these figures from the RTL freeze on,
-so that a change of synthesis settings can't move it. The floorplan follows the data flow from west to east in the bands
+fills 52% of the core. The die-area goal of 32,350 to 32,370 um2 holds it at
+these figures from the RTL freeze on, so that a change of synthesis settings
+can't move it. The floorplan follows the data flow from west to east in the bands
 below.
 
 ================= ===============================================================

@@ -47,7 +47,7 @@ estimate.
 | Skew in the core domain | at most 80 ps at each corner | 69.1 ps at SS, 56.3 ps at TT, 49.8 ps at FF | `make check-clocks` (sign-off's extraction) |
 | Port registers | within 25 ps of their mean | 12.7 ps at SS, 10.6 ps at TT, 10.1 ps at FF | `make check-clocks` (sign-off's extraction) |
 | Placed instances | about 50,000 (plan) | 80,937 | `signoff run` |
-| Outline | 3:2 | 220.320 x 146.880 um die, 1.500 to 1 (32,361 um2) | `make check-floorplan` |
+| Outline | 3:2; die area 32,350 to 32,370 um2 | 220.320 x 146.880 um die, 1.500 to 1; 32,360.6 um2 | `make check-floorplan`; die area `signoff run` |
 | Utilization | 52% as placement starts, with full scan | 52.05% as placement starts (scan flops and taps in), 55.8% final | `make check-floorplan`, `make check-size` |
 | SLVT share | at most 25% of cells | 9.2% | `make check-size` |
 | Router violations, DRC, LVS | none | 0 router violations; LVS pass; DRC: 14 markers of rule V7.M7.EN.1 in the deck's windows, 0 on the whole layout (`make check-drc-rule`), 0 in the other judged rules (59,007 in rules that stock blocks also break) | `signoff run` |
