@@ -934,7 +934,9 @@ register leaf, so that no macro tree runs ahead of the registers. A leaf
 driver with a pin over 50 ps at the slow corner is sized up, and registers
 of a slow leaf that lie more than 12 um from its driver move to a BUFx12 of
 their own, one for each group of them, fed from the net above the leaf so
-that they keep the leaf's depth. A balance step then delays early leaf nets
+that they keep the leaf's depth; the leaf's buffer then moves to the centre
+of the registers it keeps, so that buffers of trees whose branch points
+coincide do not line up along a memory's edge. A balance step then delays early leaf nets
 by a buffer, until every ``clk`` register lies within 55 ps of the latest
 and the port registers within 20 ps of it. The constraints are then read
 again with the tree built, and setup and hold are repaired with a hold
