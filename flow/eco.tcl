@@ -112,7 +112,30 @@ utl::info FLW 987 "Removed [llength $freed_inputs] clock buffers that drive noth
 # would have been routed again.
 source [file join [file dirname [info script]] clock_leaves.tcl]
 if {$eco_round == 1} {
+    # The split moves a leaf's buffer to the centre of the registers it
+    # keeps (clock_leaves.tcl), so the buffers get their own status back for
+    # it; those that stay are locked again, and a moved one is legalized with
+    # the new cells and routed again.
+    set clock_buffers {}
+    foreach entry $held {
+        lassign $entry name status
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+        $inst setPlacementStatus $status
+        lappend clock_buffers [list $inst [$inst getLocation]]
+    }
     zts_split_slow_leaves 55.0 12.0 1 eco_clock_split {}
+    set moved_buffers 0
+    foreach entry $clock_buffers {
+        lassign $entry inst location
+        if {[$inst getLocation] eq $location} {
+            $inst setPlacementStatus LOCKED
+        } else {
+            $inst setPlacementStatus PLACED
+            incr moved_buffers
+        }
+    }
+    utl::info FLW 976 "Moved $moved_buffers split leaf buffers."
     zts_balance_leaves 70.0 20.0 20.0 1 eco_clock_balance {}
 }
 
