@@ -113,9 +113,10 @@ utl::info FLW 987 "Removed [llength $freed_inputs] clock buffers that drive noth
 source [file join [file dirname [info script]] clock_leaves.tcl]
 if {$eco_round == 1} {
     # The split moves a leaf's buffer to the centre of the registers it
-    # keeps (clock_leaves.tcl), so the buffers get their own status back for
-    # it; those that stay are locked again, and a moved one is legalized with
-    # the new cells and routed again.
+    # keeps (clock_leaves.tcl), which the round's locked cells do not allow,
+    # so the buffers get their own status back for it. The round keeps the
+    # tree where it stands, as before that move: a moved buffer goes back
+    # and all are locked again.
     set clock_buffers {}
     foreach entry $held {
         lassign $entry name status
@@ -125,17 +126,16 @@ if {$eco_round == 1} {
         lappend clock_buffers [list $inst [$inst getLocation]]
     }
     zts_split_slow_leaves 55.0 12.0 1 eco_clock_split {}
-    set moved_buffers 0
+    set kept 0
     foreach entry $clock_buffers {
         lassign $entry inst location
-        if {[$inst getLocation] eq $location} {
-            $inst setPlacementStatus LOCKED
-        } else {
-            $inst setPlacementStatus PLACED
-            incr moved_buffers
+        if {[$inst getLocation] ne $location} {
+            $inst setLocation {*}$location
+            incr kept
         }
+        $inst setPlacementStatus LOCKED
     }
-    utl::info FLW 976 "Moved $moved_buffers split leaf buffers."
+    utl::info FLW 976 "Put $kept split leaf buffers back where they stood."
     zts_balance_leaves 70.0 20.0 20.0 1 eco_clock_balance {}
 }
 
