@@ -134,7 +134,10 @@ R4-2   High     4,548 shapes of 441 clock trunk nets lie below   V6 cuts counted
                                                                  out of each other's room, with each layer open   trunks (0 in flow-17)
                                                                  only at their own stack metal; guides kept
                                                                  through the hold's release for the ECO rounds;
-                                                                 passes wait for every trunk's wire (dacf7ea)
+                                                                 passes wait for every trunk's wire (dacf7ea);    flow-21 (stopped in
+                                                                 split leaf buffers moved to their registers      ECO round 1): 0 after
+                                                                 (0123edd)                                        the route stage and
+                                                                                                                  the round's passes
 R4-3   High     Core skew 110.2 ps at SS and port registers      Split leaves fed from the net above the leaf;    flow-13, closed: 72.8,
                 28.6 ps from their mean; the leaf-split buffers  balance after the leaf repairs and again in the  58.5 and 51.5 ps; port
                 add a stage                                      ECO round; the check reads sign-off's            registers within 11.6

@@ -942,7 +942,8 @@ and the port registers within 20 ps of it. The constraints are then read
 again with the tree built, and setup and hold are repaired with a hold
 margin of 10 ps, using the RVT hold buffers (HB1xp67 to HB4xp67). The first
 ECO round on the routed layout splits and balances the leaves once more on
-sign-off's extraction, repairs setup by sizing only and hold to 10 ps; the
+sign-off's extraction, with the split leaves' buffers kept where they stand,
+repairs setup by sizing only and hold to 10 ps; the
 second round, on sign-off's extraction of the first round's routed result,
 repairs setup by sizing and hold only where it misses, and leaves the tree
 alone. Both rounds read the constraints after the extraction, so that the

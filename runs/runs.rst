@@ -67,6 +67,10 @@ flow-20  207208e   cts          -12.7    -116       -11.3   \-       \-    80362
 flow-20  207208e   groute       +11.3    0          -22.7   0        \-    80730  55.7 %
 flow-20  207208e   route        -37.2    \-         +0.2    0        0     \-     \-
 flow-20  207208e   final        +26.6    0          +10.0   0        0     80937  55.8 %
+flow-21  0123edd   place        +36.2    0          -7.5    0.19     \-    71566  51.7 %
+flow-21  0123edd   cts          -12.7    -115       -11.4   \-       \-    80381  55.6 %
+flow-21  0123edd   groute       +19.3    0          -26.0   0        \-    80673  55.7 %
+flow-21  0123edd   route        -26.4    \-         -1.8    0        3     \-     \-
 ======== ========= ============ ======== ========== ======= ======== ===== ====== =======
 
 Runs flow-01 to flow-03 used RTL from the working tree on top of commit
@@ -186,3 +190,17 @@ ECO round run two more trunk passes, which could not route the one trunk
 left without a wire, so the clock-trunk rule misses on the same net
 (194 shapes). Its sign-off run reads OPEN on the DRC item that
 ``signoff/pending`` lists, and every read-back of the hand-off passes.
+
+Run flow-21 (flow-21.rst) is ``make signoff FLOW_THREADS=14`` from a clean
+clone of 0123edd with an empty build, which moves a split leaf's buffer to
+the centre of the registers it keeps. Its placement equals flow-20's. Its
+route stage left no trunk below M6 after eight passes (flow-20: 41 shapes
+on 3 nets after twelve) and 3 router violations. Its first ECO round
+stopped at 0123edd on a locked buffer; continued at 211514f from the
+route stage's database, the round's trunk passes left no stray, but its
+routing ended at 1,999 violations after two retries on pins without
+access, and the run was stopped in the second round; a trial of the
+round at e95a8d9, which puts the split's buffers back, failed the same way
+on the same database. Its route row is
+sign-off's extraction of the routed database as the first ECO round read
+it, with the route stage's router count. It made no release.

@@ -20,6 +20,15 @@ shapes below M6 on one trunk net), which stands in `signoff/pending`.
 Every view of the hand-off is built and read back. Earlier releases are
 superseded (`runs/runs.rst`).
 
+The flow in this checkout differs from release 2.1's in two places: the
+clock tree stage moves a split leaf's buffer to the centre of the
+registers it keeps (commit 0123edd), and the first ECO round gives the
+buffers their placement status back for its own leaf split and then puts
+any buffer that the split moved back where it stood (211514f and e95a8d9).
+Run flow-21, a `make signoff FLOW_THREADS=14` from a clean checkout of
+0123edd, was stopped in its first ECO round (below), so no layout of this
+flow is signed off, and the figures below are release 2.1's.
+
 ![Routed layout of release 2.1](doc/images/zts_routed.png)
 
 The picture is the routed layout of run flow-20, drawn by `make images`.
@@ -88,7 +97,13 @@ window trunks hold. The round's detailed routing routed it with the other
 nets, 194 shapes below M6. The release unit's window clock trees overlap
 over the unit; a trial pass that routed the net together with those four
 trunks routed it, but left three of them without wires. The miss stands
-in `signoff/pending` (`runs/flow-20.rst`, section 3).
+in `signoff/pending` (`runs/flow-20.rst`, section 3). In flow-21, with
+the release table's leaf buffers moved to their registers instead of
+standing in one column along a tag bank's edge, the route stage's passes
+left no trunk below M6 after eight passes (41 shapes on 3 nets after
+twelve in flow-20), and the first ECO round's after three; that round's
+routing did not converge, so the run made no layout to judge
+(`runs/flow-21.rst`).
 
 The RTL is frozen at commit c1ec103 and changed once since, at commit
 91c7036, so that a completion one cycle ahead of its request is dropped
