@@ -153,17 +153,29 @@ same order, and its third router call went 5,996, 2,195, 2,069, 1,977,
 then 1,974 to 1,987 up to its 64th iteration, as in the run. The round's
 routing fails the same way whether or not the split's buffers move.
 
+The trial's round wrote its database before fill (``eco_unfilled.odb``).
+A fresh OpenROAD session (14 threads, ``detailed_route -verbose 1
+-droute_end_iter 8`` on that database alone, a script outside the
+repository) found pin access for every pin and reported 0 violations from
+the first tenth of its 0th iteration, and 0 at its end. So the 1,974
+violations that the third call in the round's session reported are not in
+the written wires as a fresh router reads them: the router's state after
+calls that stopped is the likely cause, and DRT-1231 itself did not recur
+in a fresh session. Sign-off's routing and DRC checks were not run on that
+database.
+
 6 Not run and open
 ==================
 
 - The run made no final layout: no sign-off run, project check or
   hand-off ran on it, and release 2.1 (run flow-20) stays the release.
 - The first ECO round's router stops on scan-enable pins of the release
-  table without an access point (DRT-1231), and the round's retry, which
-  calls the router again in the same session, did not converge in this
-  run. Why those pins lose their access points in this layout, and whether
-  a router call in a fresh session converges after the retry's clearing,
-  is not known yet.
+  table without an access point (DRT-1231), and after the round's retry,
+  which calls the router again in the same session, the router reported
+  1,974 to 1,999 violations that a fresh session does not find (section
+  5). The retry should call the router in a fresh session; that is not
+  written yet. Why those pins lose their access points in the round's
+  first session is not known.
 - A ``make signoff`` from a clean checkout at a commit with both the tree
   stage's move and a first ECO round that routes clean is the next release
   run; it takes about 5 hours.

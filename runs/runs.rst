@@ -201,6 +201,7 @@ route stage's database, the round's trunk passes left no stray, but its
 routing ended at 1,999 violations after two retries on pins without
 access, and the run was stopped in the second round; a trial of the
 round at e95a8d9, which puts the split's buffers back, failed the same way
-on the same database. Its route row is
+on the same database, and a fresh router session on that trial's written
+database reported 0 violations. Its route row is
 sign-off's extraction of the routed database as the first ECO round read
 it, with the route stage's router count. It made no release.

@@ -101,9 +101,11 @@ in `signoff/pending` (`runs/flow-20.rst`, section 3). In flow-21, with
 the release table's leaf buffers moved to their registers instead of
 standing in one column along a tag bank's edge, the route stage's passes
 left no trunk below M6 after eight passes (41 shapes on 3 nets after
-twelve in flow-20), and the first ECO round's after three; that round's
-routing did not converge, so the run made no layout to judge
-(`runs/flow-21.rst`).
+twelve in flow-20), and the first ECO round's after three. That round's
+router stopped on pins without access and, called again in the same
+session, reported 1,999 violations that a fresh router session on the
+round's written database does not find; the run was stopped there and
+made no layout to judge (`runs/flow-21.rst`).
 
 The RTL is frozen at commit c1ec103 and changed once since, at commit
 91c7036, so that a completion one cycle ahead of its request is dropped
