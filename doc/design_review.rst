@@ -137,7 +137,9 @@ R4-2   High     4,548 shapes of 441 clock trunk nets lie below   V6 cuts counted
                                                                  passes wait for every trunk's wire (dacf7ea);    flow-21 (stopped in
                                                                  split leaf buffers moved to their registers      ECO round 1): 0 after
                                                                  (0123edd)                                        the route stage and
-                                                                                                                  the round's passes
+                                                                                                                  the round's passes;
+                                                                                                                  flow-22: 0 on the
+                                                                                                                  round's database
 R4-3   High     Core skew 110.2 ps at SS and port registers      Split leaves fed from the net above the leaf;    flow-13, closed: 72.8,
                 28.6 ps from their mean; the leaf-split buffers  balance after the leaf repairs and again in the  58.5 and 51.5 ps; port
                 add a stage                                      ECO round; the check reads sign-off's            registers within 11.6
@@ -164,4 +166,9 @@ R4-10  Low      Mutant 90 survives                               No port can sho
 R4-11  Low      57 clock leaf buffers drive nothing after the    The ECO round removes clock buffers that drive   flow-12, closed
                 leaf split, where every register of a leaf lay   nothing
                 far from its driver
+R4-12  High     4 router markers (M4 end-of-line keep-outs)      M3 to M5 keep-outs from the edge, 0.4 um out,    flow-22 trial: 0
+                at the payload memory's pin edge, between used   beside each run of three or more unused memory   markers in the ECO
+                read-data nets and unused output pins (flow-21,  pins, from global routing on (785c1fa)           round's last session;
+                flow-22); sign-off's routing check fails on                                                       open until a release
+                them                                                                                              run
 ====== ======== ================================================ ================================================ ==========================

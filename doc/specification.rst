@@ -959,6 +959,14 @@ new session, up to five sessions a round of at most 20 router iterations
 each. Skew is measured on sign-off's
 extraction of the final layout.
 
+Beside each run of three or more unused signal pins of a memory (pins
+whose net has no other pin), M3, M4 and M5 are obstructed from the
+memory's edge 0.4 um outwards, from the first pin's lower edge to the last
+pin's upper edge, from global routing on, so that no other net runs up
+the pin edge past them: the payload memory's read-data bits 43 to 63 lie
+on an edge between two M5 supply straps, and in run flow-21 every router
+marker left lay between such a pin and a used read-data net.
+
 Trunks, from the root to the last buffer or gate ahead of the registers,
 route on M6 and M7, and leaf nets on any signal layer. Global routing does
 not hold every trunk to its layer range, so after it each trunk guide below

@@ -71,6 +71,7 @@ flow-21  0123edd   place        +36.2    0          -7.5    0.19     \-    71566
 flow-21  0123edd   cts          -12.7    -115       -11.4   \-       \-    80381  55.6 %
 flow-21  0123edd   groute       +19.3    0          -26.0   0        \-    80673  55.7 %
 flow-21  0123edd   route        -26.4    \-         -1.8    0        3     \-     \-
+flow-22  21bd9cf   eco          -23.3    \-         +1.3    0        4     \-     \-
 ======== ========= ============ ======== ========== ======= ======== ===== ====== =======
 
 Runs flow-01 to flow-03 used RTL from the working tree on top of commit
@@ -204,6 +205,19 @@ round at e95a8d9, which puts the split's buffers back, failed the same way
 on the same database, and a fresh router session on that trial's written
 database reported 0 violations. Later trials of the round's routing in
 new sessions on the trial's database converged to 2 markers at the
-payload memory's pins (flow-21.rst, section 6). Its route row is
+payload memory's pins (flow-21.rst, section 6).
+
+Run flow-22 (flow-22.rst) takes flow-21's build through the first ECO
+round again at 21bd9cf, whose ECO rounds call the router once a session
+and route again in a new session after a stop on pins without access or
+with markers left; the stages up to routing kept flow-21's databases
+(same input files). The first two sessions stopped on the same
+scan-enable pins as before, the third converged (4,023 to 3 violations),
+and two more sessions for the markers left 4, all at unused pins of the
+payload memory; the clock-trunk rule holds on the round's database (0
+shapes below M6). Its eco row is sign-off's extraction of that database
+as the second round read it, with the round's router count. It was
+stopped there; a trial with keep-outs beside the memories' unused pins
+(785c1fa) routed the round's last session to 0 markers. Its route row is
 sign-off's extraction of the routed database as the first ECO round read
 it, with the route stage's router count. It made no release.

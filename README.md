@@ -20,14 +20,24 @@ shapes below M6 on one trunk net), which stands in `signoff/pending`.
 Every view of the hand-off is built and read back. Earlier releases are
 superseded (`runs/runs.rst`).
 
-The flow in this checkout differs from release 2.1's in two places: the
+The flow in this checkout differs from release 2.1's in four places: the
 clock tree stage moves a split leaf's buffer to the centre of the
-registers it keeps (commit 0123edd), and the first ECO round gives the
+registers it keeps (commit 0123edd); the first ECO round gives the
 buffers their placement status back for its own leaf split and then puts
-any buffer that the split moved back where it stood (211514f and e95a8d9).
-Run flow-21, a `make signoff FLOW_THREADS=14` from a clean checkout of
-0123edd, was stopped in its first ECO round (below), so no layout of this
-flow is signed off, and the figures below are release 2.1's.
+any buffer that the split moved back where it stood (211514f and
+e95a8d9); and each ECO round calls the detailed router once a session,
+for at most 20 iterations, and when the router stops on pins without
+access or ends with 1 to 100 markers, routes again in a new session the
+database with the wires round them taken out, up to five sessions
+(b3407e1, 5755280 and 21bd9cf); and global routing and the ECO rounds
+put M3 to M5 keep-outs beside each run of three or more unused memory
+pins (785c1fa). Run flow-21, a `make signoff FLOW_THREADS=14` from a
+clean checkout of 0123edd, was stopped in its first ECO round, and run
+flow-22, its build taken through that round again at 21bd9cf, left 4
+router markers at unused pins of the payload memory (which sign-off's
+routing check fails on) and was stopped there. The keep-outs were tried
+only on that round's last session (0 markers). No layout of this flow is
+signed off, and the figures below are release 2.1's.
 
 ![Routed layout of release 2.1](doc/images/zts_routed.png)
 
@@ -103,9 +113,11 @@ standing in one column along a tag bank's edge, the route stage's passes
 left no trunk below M6 after eight passes (41 shapes on 3 nets after
 twelve in flow-20), and the first ECO round's after three. That round's
 router stopped on pins without access and, called again in the same
-session, reported 1,999 violations that a fresh router session on the
-round's written database does not find; the run was stopped there and
-made no layout to judge (`runs/flow-21.rst`).
+session, reported 1,999 violations; the run was stopped there and made
+no layout to judge (`runs/flow-21.rst`). Run flow-22 routed the same
+round in new sessions, and its database has no trunk shape below M6
+(`scripts/check_rules.tcl`); the rule's miss in `signoff/pending` stays
+release 2.1's figure until a release run judges it (`runs/flow-22.rst`).
 
 The RTL is frozen at commit c1ec103 and changed once since, at commit
 91c7036, so that a completion one cycle ahead of its request is dropped
