@@ -1,6 +1,6 @@
-==================================================================
+===================================================================
 flow-22: first ECO round in new router sessions, on flow-21's route
-==================================================================
+===================================================================
 
 1 Purpose
 =========
