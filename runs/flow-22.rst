@@ -47,17 +47,17 @@ ended at setup -1.0 ps and hold +10.0 ps. 445 new, resized or moved cells,
 
 Router sessions (violations after each iteration):
 
-======= ============================================================ ==========
-Session Result                                                       Markers
-======= ============================================================ ==========
-1       stopped on ``u_release.g_table[33].way[6]`` SE (DRT-1231);    \-
+======= ================================================================ =======
+Session Result                                                           Markers
+======= ================================================================ =======
+1       stopped on ``u_release.g_table[33].way[6]`` SE (DRT-1231);       \-
         62 nets lost their wires
-2       stopped on ``g_window[8].mask[3]`` and ``g_table[11].set[17]``  \-
+2       stopped on ``g_window[8].mask[3]`` and ``g_table[11].set[17]``   \-
         SE (DRT-1231); 159 nets lost their wires
-3       4,023, 221, 95, 10, 10, 3, then 3 to the end                  3
-4       48, 5, 5, 4, 4, 3 ... 3, 5, 4, 4, 4                            4
-5       44, ... (last session)                                        4
-======= ============================================================ ==========
+3       4,023, 221, 95, 10, 10, 3, then 3 to the end                     3
+4       48, 5, 5, 4, 4, 3 ... 3, 5, 4, 4, 4                              4
+5       44, ... (last session)                                           4
+======= ================================================================ =======
 
 So the new sessions did what the in-session retry of flow-21 did not: the
 round's nets routed to a handful of markers. The four markers of the last
