@@ -78,7 +78,9 @@ R2-3   Medium   A flush leaves stale formats in the metadata     The flush waits
                 cache                                            invalidates every metadata line and the probe
                                                                  filter
 R2-4   High     A miss whose metadata probe was dropped waits    A miss whose line is absent with no fetch        ``test=hazards``
-                for a fetch that nobody started                  pending starts the fetch, ahead of probes
+                for a fetch that nobody started                  pending starts the fetch, ahead of probes,
+                                                                 unless its tile's own write-back is still
+                                                                 queued and gives the format
 R2-5   Medium   An AHB address phase taken while the slave is    Address phases are captured in reset and their   ``test=reset_fabric``
                 still in reset completes with OKAY and is lost   data phase is held until the slave leaves reset
 R2-6   High     The tracker's own cycles put miss throughput     At most four cycles beyond the round trip:       ``test=workload``

@@ -316,7 +316,8 @@ ahead of the lookups where the queue allows. A probe can still fetch a line
 after its record has been looked up. A probe waits for a free fetch entry,
 and probes are dropped while the prefetch is disabled or a flush runs. A miss
 whose line is absent and has no fetch pending starts one itself, ahead of
-probes.
+probes, unless its tile's own write-back is still queued and gives the
+format.
 
 A write-back acknowledgement updates the format of its tile in the cache when
 the line is present, and is kept and applied at install when the line's fetch

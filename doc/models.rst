@@ -341,7 +341,8 @@ set.
    leaves.
 
 The specification has the miss take a fetch entry itself, ahead of probes,
-and wait while the table is full. The directed test installs L0, then L1,
+unless its tile's own write-back is still queued and gives the format, and
+wait while the table is full. The directed test installs L0, then L1,
 then offers records of T0 within four probes and stops the rasterizer; a
 second run fills the fetch table with fetches held by write-backs of their
 lines before the miss.

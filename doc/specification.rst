@@ -147,11 +147,13 @@ The format comes, in this order of precedence, from the write-back queue
 the tile's own write-back still unacknowledged, from the metadata cache, or
 from a pending fetch of the line. A line that is absent with no fetch pending
 gets a fetch-table entry at the edge that fills the commit register, the
-lowest entry that is neither valid nor reserved by a probe (3.4). When there
-is none, the format read is repeated until an entry is free. This applies
-whenever the line is absent with no fetch pending, also when the tile's own
-write-back gives the format, so that the write-back queue's match does not
-reach the load enable of the commit register.
+lowest entry that is neither valid nor reserved by a probe (3.4), unless the
+tile's own write-back gives the format, which takes no entry; the line is
+then fetched when a probe or another miss needs it. When no entry is free,
+the format read is repeated until one is, whenever the line is absent with
+no fetch pending, also when the tile's own write-back gives the format, so
+that the write-back queue's match does not reach the load enable of the
+commit register.
 
 A miss with a known format of 0 and no hold takes no tracker entry: its tile
 is ready at once and its clear bit is set. Any other miss takes an entry. A

@@ -392,7 +392,8 @@ begin
 end;
 
 -- A miss whose line is absent with no fetch pending takes a fetch entry
--- itself, and waits for one while the table is full.
+-- itself, unless its tile's own write-back is still queued and gives the
+-- format, and waits for one while the table is full.
 function NeedsFetch(t : tile_t) : boolean;
 begin
   return MISS_STARTS_FETCH
