@@ -128,20 +128,17 @@ ID     Severity Failing case                                     Fix            
 R4-1   Medium   The flops of banks 0 and 1 sit about 80 um east  Columns swapped at placement (flow-09); bank     flow-09, not kept; the
                 of their macros, and the one setup miss runs     paths to the hazard unit and the tracker lost    miss is R4-8
                 from bank 1 to the hazard unit                   19 to 70 ps, so the columns stay
-R4-2   High     4,548 shapes of 441 clock trunk nets lie below   V6 cuts counted as trunk metal; trunk guides     flow-20, open: 194
-                M6 (3,120 once the V6 cuts between M6 and M7     below M6 moved to M6 and M7; trunks routed       shapes on 1 net that
-                are counted as trunk metal)                      first, alone, with M2 to M5 blocked outside pin  no pass could route
-                                                                 windows, and held fixed while the rest routes;   clean among four
-                                                                 strays routed again, a set at a time that keeps  neighbouring window
-                                                                 out of each other's room, with each layer open   trunks (0 in flow-17)
-                                                                 only at their own stack metal; guides kept
-                                                                 through the hold's release for the ECO rounds;
-                                                                 passes wait for every trunk's wire (dacf7ea);    flow-21 (stopped in
-                                                                 split leaf buffers moved to their registers      ECO round 1): 0 after
-                                                                 (0123edd)                                        the route stage and
-                                                                                                                  the round's passes;
-                                                                                                                  flow-22: 0 on the
-                                                                                                                  round's database
+R4-2   High     4,548 shapes of 441 clock trunk nets lie below   V6 cuts counted as trunk metal; trunk guides     flow-23, closed: 0 after
+                M6 (3,120 once the V6 cuts between M6 and M7     below M6 moved to M6 and M7; trunks routed       the route stage's seventh
+                are counted as trunk metal)                      first, alone, with M2 to M5 blocked outside pin  pass and the ECO rounds'
+                                                                 windows, and held fixed while the rest routes;   passes (flow-20: 194
+                                                                 strays routed again, a set at a time that keeps  shapes on 1 net that no
+                                                                 out of each other's room, with each layer open   pass could route clean
+                                                                 only at their own stack metal; guides kept       among four neighbouring
+                                                                 through the hold's release for the ECO rounds;   window trunks)
+                                                                 passes wait for every trunk's wire (dacf7ea);
+                                                                 split leaf buffers moved to their registers
+                                                                 (0123edd)
 R4-3   High     Core skew 110.2 ps at SS and port registers      Split leaves fed from the net above the leaf;    flow-13, closed: 72.8,
                 28.6 ps from their mean; the leaf-split buffers  balance after the leaf repairs and again in the  58.5 and 51.5 ps; port
                 add a stage                                      ECO round; the check reads sign-off's            registers within 11.6
@@ -168,9 +165,9 @@ R4-10  Low      Mutant 90 survives                               No port can sho
 R4-11  Low      57 clock leaf buffers drive nothing after the    The ECO round removes clock buffers that drive   flow-12, closed
                 leaf split, where every register of a leaf lay   nothing
                 far from its driver
-R4-12  High     4 router markers (M4 end-of-line keep-outs)      M3 to M5 keep-outs from the edge, 0.4 um out,    flow-22 trial: 0
-                at the payload memory's pin edge, between used   beside each run of three or more unused memory   markers in the ECO
-                read-data nets and unused output pins (flow-21,  pins, from global routing on (785c1fa)           round's last session;
-                flow-22); sign-off's routing check fails on                                                       open until a release
-                them                                                                                              run
+R4-12  High     4 router markers (M4 end-of-line keep-outs)      M3 to M5 keep-outs from the edge, 0.4 um out,    flow-23, closed: 0 markers
+                at the payload memory's pin edge, between used   beside each run of three or more unused memory   after the route stage and
+                read-data nets and unused output pins (flow-21,  pins, from global routing on (785c1fa)           each ECO round's first
+                flow-22); sign-off's routing check fails on                                                       session
+                them
 ====== ======== ================================================ ================================================ ==========================

@@ -101,7 +101,7 @@ the edges given below.
 
 The pins are placed by interface, as the table shows. Positions are the
 span of the pin centres along the edge, measured from the origin in the
-release run flow-20.
+release run flow-23.
 
 ============= ============================================== ===== ========================
 Edge          Ports                                          Layer Span along the edge (um)
@@ -160,18 +160,18 @@ difference of a port register's arrival from the mean.
 ========= ====== ========================= ======================
 Clock     Corner Mean arrival (ps)         Largest difference (ps)
 ========= ====== ========================= ======================
-``clk``   SS     366.3                     43.2
-``clk``   TT     264.4                     36.0
-``clk``   FF     207.4                     32.4
-``hclk``  SS     100.3                     1.7
-``hclk``  TT     72.7                      1.4
-``hclk``  FF     57.4                      1.3
+``clk``   SS     363.3                     47.1
+``clk``   TT     262.5                     38.3
+``clk``   FF     205.9                     34.3
+``hclk``  SS     100.5                     1.8
+``hclk``  TT     72.8                      1.5
+``hclk``  FF     57.5                      1.3
 ========= ====== ========================= ======================
 
-Within the core domain the register arrivals spread over 69.1 ps at SS,
-56.3 ps at TT and 49.8 ps at FF (``make check-clocks`` on sign-off's
+Within the core domain the register arrivals spread over 73.8 ps at SS,
+60.7 ps at TT and 54.7 ps at FF (``make check-clocks`` on sign-off's
 extraction), against a limit of 80 ps, and the registers of the ``rast_``,
-``dt_`` and ``l2_`` ports lie within 12.7 ps of their mean at SS.
+``dt_`` and ``l2_`` ports lie within 14.8 ps of their mean at SS.
 
 4.6 Timing at the ports
 -----------------------
@@ -221,14 +221,14 @@ release run.
 =================================== =================================================== ===================
 File                                Contents                                            Size (bytes)
 =================================== =================================================== ===================
-``zts.gds``                         Layout with fill, the platform's layer map          128,745,886
+``zts.gds``                         Layout with fill, the platform's layer map          128,491,040
 ``zts.lef``                         Abstract: outline, pins, supply pins, obstructions  97,110
 ``zts_SS.lib``, ``_TT``, ``_FF``    Timing models in function mode, one a corner        about 280,000 each
-``zts.v``                           Netlist of the final layout                         14,681,739
-``zts.pg.v``                        Netlist with supply connections                     19,735,185
-``zts_SS.spef``, ``_TT``, ``_FF``   Sign-off's extraction of the final layout           157,056,971 each
+``zts.v``                           Netlist of the final layout                         14,685,302
+``zts.pg.v``                        Netlist with supply connections                     19,737,878
+``zts_SS.spef``, ``_TT``, ``_FF``   Sign-off's extraction of the final layout           156,732,011 each
 ``zts_func.sdc``, ``zts_shift.sdc`` Constraints of each mode, as sign-off reads them    5,426 and 5,394
-``zts_rules.rpt``                   Rule check of the final layout                      307
+``zts_rules.rpt``                   Rule check of the final layout                      288
 ``MANIFEST.txt``, ``README.txt``    File list with sizes and SHA-256, notes             \-
 =================================== =================================================== ===================
 
@@ -242,7 +242,7 @@ The views carry the caveats below.
   level reads 6 to 34 ps better than the block's own timing. The top level
   needs a hold margin of that size on the block's outputs.
 - Hold inside the block is met by 10.0 ps at least at FF in the release
-  run (a scan hop between two request-port registers of the tracker).
+  run (a scan hop between two dirty flops of tag bank 1).
   Flat timing at a top level can read hold inside a block a few ps worse
   than the block alone.
 - Each clock-to-output table is the block's own timing at the top's load:
@@ -251,10 +251,16 @@ The views carry the caveats below.
   wire between the output buffer and the pin carries the load. Indices
   under the pin capacitance, which no top can reach, keep the values of
   OpenSTA's model writer.
-- The final layout of the release run has one clock trunk net
-  (``clknet_0_u_release.g_table[3].gated_clk``) routed partly below M6,
-  against the product's clock-trunk rule, so the rule check in
-  ``zts_rules.rpt`` fails.
+- The SDCs count the port budgets from a reference register that
+  ``at_mean_arrival`` of the sign-off machine's ``sdc.tcl`` chooses, the
+  register nearest the mean clock arrival with the memories left out. The
+  procedure finds the memories only through an OpenROAD database, so in
+  OpenSTA's ``sta`` it averages their clock pins too and may choose
+  another register. In the release run it chose, for ``clk`` at SS, a
+  register whose clock arrives 1.4 ps before that of sign-off's choice,
+  and the netlist read-back read hold 1.437 ps worse than sign-off's
+  (16.968 against 18.405 ps, on ``scan_in[4]``), beyond its 1 ps
+  tolerance.
 - Sign-off extracts ASAP7 with one set of resistances and capacitances, so
   the SPEF of the three corners are the same file.
 - The abstract was read back and compared with the layout, but no top-level

@@ -72,6 +72,12 @@ flow-21  0123edd   cts          -12.7    -115       -11.4   \-       \-    80381
 flow-21  0123edd   groute       +19.3    0          -26.0   0        \-    80673  55.7 %
 flow-21  0123edd   route        -26.4    \-         -1.8    0        3     \-     \-
 flow-22  21bd9cf   eco          -23.3    \-         +1.3    0        4     \-     \-
+flow-23  1b6f71e   place        +36.2    0          -7.5    0.19     \-    71566  51.7 %
+flow-23  1b6f71e   cts          -12.7    -115       -11.4   \-       \-    80381  55.6 %
+flow-23  1b6f71e   groute       +17.5    0          -28.2   0        \-    80664  55.7 %
+flow-23  1b6f71e   route        -29.9    \-         -0.3    0        0     \-     \-
+flow-23  1b6f71e   eco          -25.2    \-         +7.2    0        0     \-     \-
+flow-23  1b6f71e   final        +26.7    0          +10.0   0        0     80964  55.8 %
 ======== ========= ============ ======== ========== ======= ======== ===== ====== =======
 
 Runs flow-01 to flow-03 used RTL from the working tree on top of commit
@@ -221,3 +227,16 @@ stopped there; a trial with keep-outs beside the memories' unused pins
 (785c1fa) routed the round's last session to 0 markers. Its route row is
 sign-off's extraction of the routed database as the first ECO round read
 it, with the route stage's router count. It made no release.
+
+Run flow-23 is the release run of release 2.2 (flow-23.rst): one
+``make signoff FLOW_THREADS=14`` from a clean clone of 1b6f71e with an
+empty build, with the ECO rounds' router sessions and the keep-outs beside
+unused memory pins. Its stages to the tree equal flow-21's. Its route
+stage left no trunk below M6 after seven passes and 0 router violations,
+and each ECO round routed to 0 markers in its first session. Its route
+and eco rows are sign-off's extraction of the routed database as the
+first and second ECO rounds read it. Its sign-off run reads OPEN on the
+DRC item that ``signoff/pending`` lists, and every project check passes,
+the clock-trunk rule included; the hand-off's netlist read-back misses by
+1.437 ps of hold at SS, since the hand-off SDC's reference register for
+the port budgets is chosen otherwise in OpenSTA's ``sta``.

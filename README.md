@@ -9,45 +9,41 @@ to the depth test in coverage order. It is one flat block in ASAP7 with 13
 SRAM macros, clocked at 875 MHz (`clk`) with a 400 MHz AHB-Lite port
 (`hclk`).
 
-This is release 2.1 of the block, made by run flow-20: one
-`make signoff FLOW_THREADS=14` from a clean checkout of commit 207208e with
+This is release 2.2 of the block, made by run flow-23: one
+`make signoff FLOW_THREADS=14` from a clean checkout of commit 1b6f71e with
 an empty build. It is not signed off. `signoff run` passes 27 checks and
 fails one item, rule V7.M7.EN.1 of the DRC deck, whose 14 markers are an
 artifact of the deck's windows (below) and stand as a `tool:` row in
 `signoff/pending`, which `signoff run --only drc` reads as open.
-Every project check passes but one, the product's clock-trunk rule (194
-shapes below M6 on one trunk net), which stands in `signoff/pending`.
-Every view of the hand-off is built and read back. Earlier releases are
-superseded (`runs/runs.rst`).
+Every project check on the layout passes, the product's clock-trunk rule
+included. Every view of the hand-off is built and read back, and one
+read-back misses: the hand-off netlist, timed in OpenSTA's `sta` with the
+hand-off SDC, reads hold at SS 1.437 ps below sign-off's (16.968 against
+18.405 ps), since the SDC's reference register for the port budgets is
+chosen otherwise in `sta` (below); the miss stands in `signoff/pending`,
+and `make signoff` exits 2 on it. Earlier releases are superseded
+(`runs/runs.rst`).
 
-The flow in this checkout differs from release 2.1's in four places: the
-clock tree stage moves a split leaf's buffer to the centre of the
-registers it keeps (commit 0123edd); the first ECO round gives the
-buffers their placement status back for its own leaf split and then puts
-any buffer that the split moved back where it stood (211514f and
-e95a8d9); and each ECO round calls the detailed router once a session,
-for at most 20 iterations, and when the router stops on pins without
-access or ends with 1 to 100 markers, routes again in a new session the
-database with the wires round them taken out, up to five sessions
-(b3407e1, 5755280 and 21bd9cf); and global routing and the ECO rounds
-put M3 to M5 keep-outs beside each run of three or more unused memory
-pins (785c1fa). Run flow-21, a `make signoff FLOW_THREADS=14` from a
-clean checkout of 0123edd, was stopped in its first ECO round, and run
-flow-22, its build taken through that round again at 21bd9cf, left 4
-router markers at unused pins of the payload memory (which sign-off's
-routing check fails on) and was stopped there. The keep-outs were tried
-only on that round's last session (0 markers). No layout of this flow is
-signed off, and the figures below are release 2.1's.
+The flow in this checkout is release 2.2's. Against release 2.1 (run
+flow-20) it moves a split leaf's buffer to the centre of the registers it
+keeps in the clock tree stage; the first ECO round puts any buffer that
+its own leaf split moved back where it stood; each ECO round calls the
+detailed router once a session, for at most 20 iterations, and when the
+router stops on pins without access or ends with 1 to 100 markers,
+routes again in a new session the database with the wires round them
+taken out, up to five sessions; and global routing and the ECO rounds put
+M3 to M5 keep-outs beside each run of three or more unused memory pins
+(`runs/flow-23.rst`, section 1).
 
-![Routed layout of release 2.1](doc/images/zts_routed.png)
+![Routed layout of release 2.2](doc/images/zts_routed.png)
 
-The picture is the routed layout of run flow-20, drawn by `make images`.
+The picture is the routed layout of run flow-23, drawn by `make images`.
 The placed design of the same run, with the flops coloured by unit, is
 `doc/images/zts_placed.png`.
 
 ## Targets and results
 
-The table gives each target against the figure of release run flow-20.
+The table gives each target against the figure of release run flow-23.
 Timing through the macros rests on their typical-only views and is an
 estimate.
 
@@ -58,26 +54,27 @@ estimate.
 | Miss sectors per cycle | 0.469 at 48 entries (0.625 scaled to 64) | 0.4703 (0.627 scaled to 64) | bench `test=workload` in the sign-off run |
 | Tracker entries | 48 to 96 build and work | 48 | RTL parameter |
 | Coverage | 90% of lines and branches | lines 99.5%, branches 99.4% | `signoff run` |
-| Setup, 875 MHz, 5% OCV, func | WNS at least 0 at every corner | +26.6 ps at SS, +135 ps at TT, +195 ps at FF | `signoff run` |
-| Setup, scan shift | WNS at least 0 | +520 ps at SS, +717 ps at TT, +826 ps at FF | `signoff run` |
-| Hold, func and shift | at least 0 at every corner | +12.9 ps at SS, +12.5 ps at TT, +10.0 ps at FF | `signoff run` |
-| Slew, capacitance, fanout | within Liberty | 0 pins over (worst slew 280.4 ps of 320 at SS) | `signoff run` |
-| Clock-pin slew | at most 60 ps at TT | 45.5 ps | `signoff run` |
-| Skew in the core domain | at most 80 ps at each corner | 69.1 ps at SS, 56.3 ps at TT, 49.8 ps at FF | `make check-clocks` (sign-off's extraction) |
-| Port registers | within 25 ps of their mean | 12.7 ps at SS, 10.6 ps at TT, 10.1 ps at FF | `make check-clocks` (sign-off's extraction) |
-| Placed instances | about 50,000 (plan) | 80,937 | `signoff run` |
+| Setup, 875 MHz, 5% OCV, func | WNS at least 0 at every corner | +26.7 ps at SS, +138 ps at TT, +197 ps at FF | `signoff run` |
+| Setup, scan shift | WNS at least 0 | +519 ps at SS, +716 ps at TT, +825 ps at FF | `signoff run` |
+| Hold, func and shift | at least 0 at every corner | +18.4 ps at SS, +13.2 ps at TT, +10.0 ps at FF | `signoff run` |
+| Slew, capacitance, fanout | within Liberty | 0 pins over (worst slew 287.3 ps of 320 at SS) | `signoff run` |
+| Clock-pin slew | at most 60 ps at TT | 45.6 ps | `signoff run` |
+| Skew in the core domain | at most 80 ps at each corner | 73.8 ps at SS, 60.7 ps at TT, 54.7 ps at FF | `make check-clocks` (sign-off's extraction) |
+| Port registers | within 25 ps of their mean | 14.8 ps at SS, 11.8 ps at TT, 11.0 ps at FF | `make check-clocks` (sign-off's extraction) |
+| Placed instances | about 50,000 (plan) | 80,964 | `signoff run` |
 | Outline | 3:2; die area 32,350 to 32,370 um2 | 220.320 x 146.880 um die, 1.500 to 1; 32,360.6 um2 | `make check-floorplan`; die area `signoff run` |
 | Utilization | 52% as placement starts, with full scan | 52.05% as placement starts (scan flops and taps in), 55.8% final | `make check-floorplan`, `make check-size` |
-| SLVT share | at most 25% of cells | 9.2% | `make check-size` |
-| Router violations, DRC, LVS | none | 0 router violations; LVS pass; DRC: 14 markers of rule V7.M7.EN.1 in the deck's windows, 0 on the whole layout (`make check-drc-rule`), 0 in the other judged rules (59,007 in rules that stock blocks also break) | `signoff run` |
-| Manufacturability rules | no violation | padding 0, reserved tracks 0, **clock trunks 194 shapes on 1 net (miss)** | `make check-rules` |
+| SLVT share | at most 25% of cells | 9.1% | `make check-size` |
+| Router violations, DRC, LVS | none | 0 router violations; LVS pass; DRC: 14 markers of rule V7.M7.EN.1 in the deck's windows, 0 on the whole layout (`make check-drc-rule`), 0 in the other judged rules (59,010 in rules that stock blocks also break) | `signoff run` |
+| Manufacturability rules | no violation | padding 0, reserved tracks 0, clock trunks 0 | `make check-rules` |
 | Static IR drop | at most 2% per rail | 0.84% VDD, 0.79% VSS | `signoff run` |
-| Power at 875 MHz, workload | reported | 81.46 mW | `signoff run` |
+| Power at 875 MHz, workload | reported | 81.47 mW | `signoff run` |
 | Scan | full scan, shift at 100 MHz | 9 chains, 12,375 flops, 0 wrong bits | `make scan-shift` |
+| Hand-off views | each read back against the block | abstract and Liberty SS/TT/FF pass; **netlist: hold at SS 16.968 ps against sign-off's 18.405 ps, 1.437 ps beyond the 1.0 ps tolerance (miss)** | `make handoff` |
 
-The worst setup path is the depth-test port `dt_token_ready` into
-`u_release.out1[7]` (+26.6 ps at SS), and the worst hold path a scan hop
-between two request-port registers of the tracker at FF (+10.0 ps).
+The worst setup path is `u_hazard.state[2]` into `u_hazard.scan_dirty`
+(+26.7 ps at SS), and the worst hold path a scan hop between two dirty
+flops of tag bank 1 at FF (+10.0 ps).
 
 Sign-off's DRC runs its deck on windows of the GDS. All 14 markers of
 rule V7.M7.EN.1 lie on a V7 cut of a supply via stack (M5 to M8) that a
@@ -86,8 +83,8 @@ top or bottom cut it keeps has no M7 beyond it. The same rule of the kit's
 deck, run flat on the whole final GDS (`make check-drc-rule`, in
 `make flow-checks` from commit 945b151), finds 0 markers, and fails
 on a layout made of such a cut-out (`tests/cases/drc_rule_bad.py`).
-`signoff` 1.6d read the same 14 markers in flow-20's sign-off run, and
-again when run with `--only drc` on release 2.0's layout.
+`signoff` 1.6d read the same 14 markers in the sign-off runs of flow-20
+and flow-23, and again when run with `--only drc` on release 2.0's layout.
 
 The product's clock-trunk rule (trunks on M6 and M7 only, apart from the
 via stack at each pin) is met by routing the trunks first, alone, with M2
@@ -97,33 +94,30 @@ holding them as fixed metal while the other nets are routed
 time whose strays keep out of each other's room, with each of M2 to M5
 open only where the stray's own stack metal stood; the ECO rounds make
 such passes for the trunks they touch, and the passes go on while a
-trunk is without its wire. In flow-20 the route stage left 41 shapes on 3
-nets and the first ECO round's passes none on the held trunks, but its
-fourth pass took the wire of one trunk
-(`clknet_0_u_release.g_table[3].gated_clk`) after a rule violation, and
-passes 5 and 6, routing it alone, could not route it clean: its only way
-up to M7 near some of its sinks runs on a track that four neighbouring
-window trunks hold. The round's detailed routing routed it with the other
-nets, 194 shapes below M6. The release unit's window clock trees overlap
-over the unit; a trial pass that routed the net together with those four
-trunks routed it, but left three of them without wires. The miss stands
-in `signoff/pending` (`runs/flow-20.rst`, section 3). In flow-21, with
-the release table's leaf buffers moved to their registers instead of
-standing in one column along a tag bank's edge, the route stage's passes
-left no trunk below M6 after eight passes (41 shapes on 3 nets after
-twelve in flow-20), and the first ECO round's after three. That round's
-router stopped on pins without access and, called again in the same
-session, reported 1,999 violations; the run was stopped there and made
-no layout to judge (`runs/flow-21.rst`). Run flow-22 routed the same
-round in new sessions, and its database has no trunk shape below M6
-(`scripts/check_rules.tcl`); the rule's miss in `signoff/pending` stays
-release 2.1's figure until a release run judges it (`runs/flow-22.rst`).
+trunk is without its wire. The tree stage moves a split leaf's buffer to
+the centre of the registers it keeps, so that the trunks into such
+buffers do not all climb over one column of them. In flow-23 the route
+stage left no trunk below M6 after seven passes, and the ECO rounds'
+passes none after three and one (`runs/flow-23.rst`, section 2);
+release 2.1 missed the rule on one trunk (`runs/flow-20.rst`, section 3).
+
+The hand-off SDC is the project's SDC, whose port budgets count from a
+reference register that `at_mean_arrival` of the machine's `sdc.tcl`
+chooses nearest the mean clock arrival. That procedure leaves the memories
+out, but finds them only through an OpenROAD database. The netlist
+read-back times the hand-off netlist in OpenSTA's `sta`, where the
+memories' clock pins are averaged too, and it chose for `clk` at SS a
+register whose clock arrives 1.4 ps earlier than that of sign-off's
+choice, so the hold of `scan_in[4]` into `u_bank3.e5_words[86]` reads
+1.437 ps less (`runs/flow-23.rst`, section 6). A timing tool other than
+OpenROAD with the block's database may choose that register as well; the
+hand-off is not yet mended for it.
 
 The RTL is frozen at commit c1ec103 and changed once since, at commit
 91c7036, so that a completion one cycle ahead of its request is dropped
 and counted as stale (the Casablanca-ZTS specification, section 12). The
 runs that made the figures are in `runs/`, with the release run in
-`runs/flow-20.rst`. The integration notes (`doc/integration.rst`) describe
+`runs/flow-23.rst`. The integration notes (`doc/integration.rst`) describe
 the hand-off.
 
 ## Building and testing
@@ -150,7 +144,7 @@ Other targets:
 | `make cts groute route eco eco2 finish` | Clock tree, routing (clock trunks first), two ECO rounds each on the sign-off extraction of the layout before it, fill and GDS |
 | `make flow-checks` | The project's own checks on the final layout: scan shift, rules, skew (on sign-off's extraction, `make final-parasitics`), size |
 | `make flow-checks-fails` | Each of those checks on its bad case |
-| `make signoff` | The whole flow from a clean build, the project's checks with their bad cases, `signoff run` in full and the hand-off; the release runs as `make signoff FLOW_THREADS=14` (about 4.5 hours on 15 cores) |
+| `make signoff` | The whole flow from a clean build, the project's checks with their bad cases, `signoff run` in full and the hand-off; the release runs as `make signoff FLOW_THREADS=14` (about 4 hours on 15 cores in run flow-23) |
 | `make handoff` | The hand-off views from the final layout into `build/handoff`, each read back |
 | `make check-drc-rule` | DRC rule V7.M7.EN.1 of the kit's deck, flat on the whole final GDS (in `make flow-checks`) |
 | `make handoff-check-fails` | Each read-back of the hand-off run on its bad input |
