@@ -31,13 +31,29 @@ zts_CORNER.spef   sign-off's extraction of the routed database, copied
                   unchanged. The kit has one RC set, so the three files
                   hold the same parasitics and differ only by name.
 zts_MODE.sdc      the constraints sign-off reads for each mode (they
-                  source the machine's /opt/signoff/sdc.tcl)
+                  source the machine's /opt/signoff/sdc.tcl); outside
+                  OpenROAD they name the memories to its clock arrival
+                  average, which leaves them out
 zts_rules.rpt     the project's rule check on the database ({rules})
 
 The memories have typical-only views, so timing through them is an
 estimate. The timing models carry no on-chip variation derate and only the
 late clock-to-output, as the Liberty header says.
 """
+
+
+# The port budgets count from the register that at_mean_arrival of the
+# sign-off machine's SDC helper chooses, nearest the mean clock arrival with
+# the memories left out. The helper finds the memories only through an
+# OpenROAD database, so a timer without one (OpenSTA's sta) averages their
+# clock pins too and chooses another register. The hand-off SDC names them
+# to it in that case, so that every timer chooses sign-off's register.
+HELPER = "source /opt/signoff/sdc.tcl"
+MEMORIES = """# Hand-off: without an OpenROAD database the helper can't find the
+# memories, which its clock arrival average leaves out; they are named here.
+if {{[info commands ::ord::get_db] eq ""}} {{
+    proc ::clock_arrival::macros {{}} {{ return {{{names}}} }}
+}}"""
 
 
 def fail(message):
@@ -56,15 +72,26 @@ def sha256(path):
 def copy_sdc(toml_path, out_dir):
     root = os.path.dirname(os.path.dirname(os.path.abspath(toml_path)))
     with open(toml_path, "rb") as handle:
-        modes = tomllib.load(handle).get("mode", [])
+        config = tomllib.load(handle)
+    modes = config.get("mode", [])
     if not modes:
         fail(f"{toml_path}: no modes")
+    macros = [macro.get("name", "") for macro in config.get("macro", [])]
+    if not macros or "" in macros:
+        fail(f"{toml_path}: no [[macro]] names")
     for mode in modes:
         if len(mode.get("sdc", [])) != 1:
             fail(f"{toml_path}: mode {mode.get('name')} has {len(mode.get('sdc', []))} SDC files, one expected")
         source = os.path.join(root, mode["sdc"][0])
-        shutil.copyfile(source, os.path.join(out_dir, f"zts_{mode['name']}.sdc"))
-        print(f"handoff_manifest.py: {mode['sdc'][0]} as zts_{mode['name']}.sdc")
+        with open(source) as handle:
+            lines = handle.read().split("\n")
+        at = [index for index, line in enumerate(lines) if line.strip() == HELPER]
+        if len(at) != 1:
+            fail(f"{source}: {len(at)} lines '{HELPER}', one expected")
+        lines[at[0] + 1:at[0] + 1] = MEMORIES.format(names=" ".join(macros)).split("\n")
+        with open(os.path.join(out_dir, f"zts_{mode['name']}.sdc"), "w") as handle:
+            handle.write("\n".join(lines))
+        print(f"handoff_manifest.py: {mode['sdc'][0]} as zts_{mode['name']}.sdc, memories {' '.join(macros)} named")
 
 
 def manifest(out_dir, database, report_path, rules_status):
