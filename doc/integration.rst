@@ -216,7 +216,7 @@ Chain Input            Output            Clock      Flops
 ``make handoff`` builds the views from the final routed database into
 ``build/handoff`` and reads each one back, and ``make signoff`` runs it
 after the sign-off run. The files are listed below with their sizes in the
-release run.
+release run, the SDCs as the hand-off writes them from commit c958f23.
 
 =================================== =================================================== ===================
 File                                Contents                                            Size (bytes)
@@ -227,7 +227,7 @@ File                                Contents                                    
 ``zts.v``                           Netlist of the final layout                         14,685,302
 ``zts.pg.v``                        Netlist with supply connections                     19,737,878
 ``zts_SS.spef``, ``_TT``, ``_FF``   Sign-off's extraction of the final layout           156,732,011 each
-``zts_func.sdc``, ``zts_shift.sdc`` Constraints of each mode, as sign-off reads them    5,426 and 5,394
+``zts_func.sdc``, ``zts_shift.sdc`` Constraints of each mode, as sign-off reads them    5,732 and 5,700
 ``zts_rules.rpt``                   Rule check of the final layout                      288
 ``MANIFEST.txt``, ``README.txt``    File list with sizes and SHA-256, notes             \-
 =================================== =================================================== ===================
@@ -254,13 +254,12 @@ The views carry the caveats below.
 - The SDCs count the port budgets from a reference register that
   ``at_mean_arrival`` of the sign-off machine's ``sdc.tcl`` chooses, the
   register nearest the mean clock arrival with the memories left out. The
-  procedure finds the memories only through an OpenROAD database, so in
-  OpenSTA's ``sta`` it averages their clock pins too and may choose
-  another register. In the release run it chose, for ``clk`` at SS, a
+  procedure finds the memories only through an OpenROAD database, so the
+  hand-off SDCs name the four memory masters to it when no such database
+  is loaded; without them, OpenSTA's ``sta`` chose, for ``clk`` at SS, a
   register whose clock arrives 1.4 ps before that of sign-off's choice,
-  and the netlist read-back read hold 1.437 ps worse than sign-off's
-  (16.968 against 18.405 ps, on ``scan_in[4]``), beyond its 1 ps
-  tolerance.
+  and read hold 1.437 ps worse than sign-off (on ``scan_in[4]``). The
+  constraints still need the sign-off machine's ``sdc.tcl``.
 - Sign-off extracts ASAP7 with one set of resistances and capacitances, so
   the SPEF of the three corners are the same file.
 - The abstract was read back and compared with the layout, but no top-level

@@ -168,13 +168,26 @@ gets the same register in both). In flow-20 the worst hold path at SS was
 internal, so the read-back did not see it. A probe outside the
 repository, with the four memory masters named to the procedure in a copy
 of the hand-off SDC, made ``sta`` choose sign-off's register and read
-18.405 ps. The hand-off is not mended in this run; the miss stands in
-``signoff/pending``.
+18.405 ps.
+
+Mend. From c958f23, ``scripts/handoff_manifest.py`` writes into each
+hand-off SDC, after the helper's ``source`` line, the four memory masters
+of the sign-off configuration as the helper's memory list, for sessions
+without an OpenROAD database (OpenROAD's own sessions keep the helper's
+list). ``make handoff FLOW_THREADS=14`` at c958f23 on this run's build
+(the flow's stages kept, 460 s) then passed every read-back: the netlist
+read hold 18.405 ps at SS in both modes, equal to sign-off's, the
+Liberty read-backs gave the same figures as before, and ``make
+handoff-check-fails`` caught every bad input. That is not a release run;
+the miss stands in ``signoff/pending`` until one ``make signoff`` at the
+mended commit makes the release.
 
 7 Not run and open
 ==================
 
-- The hand-off netlist read-back misses by 1.437 ps (section 6).
+- The hand-off netlist read-back missed by 1.437 ps in the run (section
+  6); mended at c958f23 and read back on this build, but not yet in a
+  release run.
 - DRC rule V7.M7.EN.1 stays a ``tool:`` row.
 - The flow and the sign-off run took about 14,080 s (3 hours 55 minutes)
   from the empty build; ``make signoff`` exits 2 on the netlist read-back.

@@ -239,4 +239,5 @@ first and second ECO rounds read it. Its sign-off run reads OPEN on the
 DRC item that ``signoff/pending`` lists, and every project check passes,
 the clock-trunk rule included; the hand-off's netlist read-back misses by
 1.437 ps of hold at SS, since the hand-off SDC's reference register for
-the port budgets is chosen otherwise in OpenSTA's ``sta``.
+the port budgets is chosen otherwise in OpenSTA's ``sta``. The hand-off
+mended at c958f23 passes every read-back on the run's build.

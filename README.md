@@ -16,12 +16,15 @@ fails one item, rule V7.M7.EN.1 of the DRC deck, whose 14 markers are an
 artifact of the deck's windows (below) and stand as a `tool:` row in
 `signoff/pending`, which `signoff run --only drc` reads as open.
 Every project check on the layout passes, the product's clock-trunk rule
-included. Every view of the hand-off is built and read back, and one
-read-back misses: the hand-off netlist, timed in OpenSTA's `sta` with the
-hand-off SDC, reads hold at SS 1.437 ps below sign-off's (16.968 against
-18.405 ps), since the SDC's reference register for the port budgets is
-chosen otherwise in `sta` (below); the miss stands in `signoff/pending`,
-and `make signoff` exits 2 on it. Earlier releases are superseded
+included. Every view of the hand-off is built and read back, and in the
+release run one read-back missed: the hand-off netlist, timed in
+OpenSTA's `sta` with the hand-off SDC, read hold at SS 1.437 ps below
+sign-off's (16.968 against 18.405 ps), since the SDC's reference register
+for the port budgets was chosen otherwise in `sta` (below), and
+`make signoff` exited 2 on it. The hand-off is mended in this checkout
+(commit c958f23), and `make handoff` on run flow-23's build then passes
+every read-back; until a release run makes it in one `make signoff`,
+the miss stands in `signoff/pending`. Earlier releases are superseded
 (`runs/runs.rst`).
 
 The flow in this checkout is release 2.2's. Against release 2.1 (run
@@ -70,7 +73,7 @@ estimate.
 | Static IR drop | at most 2% per rail | 0.84% VDD, 0.79% VSS | `signoff run` |
 | Power at 875 MHz, workload | reported | 81.47 mW | `signoff run` |
 | Scan | full scan, shift at 100 MHz | 9 chains, 12,375 flops, 0 wrong bits | `make scan-shift` |
-| Hand-off views | each read back against the block | abstract and Liberty SS/TT/FF pass; **netlist: hold at SS 16.968 ps against sign-off's 18.405 ps, 1.437 ps beyond the 1.0 ps tolerance (miss)** | `make handoff` |
+| Hand-off views | each read back against the block | abstract and Liberty SS/TT/FF pass; **netlist: hold at SS 16.968 ps against sign-off's 18.405 ps in the release run, 1.437 ps beyond the 1.0 ps tolerance (miss)**; 18.405 ps with the mended hand-off (c958f23) on the same build | `make handoff` |
 
 The worst setup path is `u_hazard.state[2]` into `u_hazard.scan_dirty`
 (+26.7 ps at SS), and the worst hold path a scan hop between two dirty
@@ -109,9 +112,10 @@ read-back times the hand-off netlist in OpenSTA's `sta`, where the
 memories' clock pins are averaged too, and it chose for `clk` at SS a
 register whose clock arrives 1.4 ps earlier than that of sign-off's
 choice, so the hold of `scan_in[4]` into `u_bank3.e5_words[86]` reads
-1.437 ps less (`runs/flow-23.rst`, section 6). A timing tool other than
-OpenROAD with the block's database may choose that register as well; the
-hand-off is not yet mended for it.
+1.437 ps less (`runs/flow-23.rst`, section 6). From commit c958f23 the
+hand-off SDCs name the four memory masters to the procedure when no
+OpenROAD database is loaded (`scripts/handoff_manifest.py`), so that
+`sta` chooses sign-off's register.
 
 The RTL is frozen at commit c1ec103 and changed once since, at commit
 91c7036, so that a completion one cycle ahead of its request is dropped
