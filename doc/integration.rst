@@ -101,7 +101,7 @@ the edges given below.
 
 The pins are placed by interface, as the table shows. Positions are the
 span of the pin centres along the edge, measured from the origin in the
-release run flow-23.
+release run flow-24 (equal to flow-23).
 
 ============= ============================================== ===== ========================
 Edge          Ports                                          Layer Span along the edge (um)
@@ -216,7 +216,7 @@ Chain Input            Output            Clock      Flops
 ``make handoff`` builds the views from the final routed database into
 ``build/handoff`` and reads each one back, and ``make signoff`` runs it
 after the sign-off run. The files are listed below with their sizes in the
-release run, the SDCs as the hand-off writes them from commit c958f23.
+release run flow-24.
 
 =================================== =================================================== ===================
 File                                Contents                                            Size (bytes)
@@ -258,8 +258,8 @@ The views carry the caveats below.
   hand-off SDCs name the four memory masters to it when no such database
   is loaded; without them, OpenSTA's ``sta`` chose, for ``clk`` at SS, a
   register whose clock arrives 1.4 ps before that of sign-off's choice,
-  and read hold 1.437 ps worse than sign-off (on ``scan_in[4]``). The
-  constraints still need the sign-off machine's ``sdc.tcl``.
+  and read hold 1.437 ps worse than sign-off (on ``scan_in[4]``, run
+  flow-23). The constraints still need the sign-off machine's ``sdc.tcl``.
 - Sign-off extracts ASAP7 with one set of resistances and capacitances, so
   the SPEF of the three corners are the same file.
 - The abstract was read back and compared with the layout, but no top-level

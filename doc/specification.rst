@@ -986,9 +986,9 @@ violation loses its wire to the next pass. The passes stop once no trunk
 strays and every trunk has its wire. The route stage makes up to 12 such
 passes, the first ECO round up to six and the second one, and the hold's
 release gives the trunks their guides back so that the ECO rounds' passes
-can route them again. In release run flow-23 the route stage's passes
-left no trunk below M6 after seven passes, and the ECO rounds' after three
-and one.
+can route them again. In release runs flow-23 and flow-24 the route
+stage's passes left no trunk below M6 after seven passes, and the ECO
+rounds' after three and one.
 
 Clock gates are ``zts_clock_gate`` instances (an ICG cell with a test
 enable) on registers that hold for many cycles: the tracker entries, the
@@ -1078,5 +1078,5 @@ cycle ahead of its request was therefore taken as its answer, against the
 interface's rule on stray completions (section 3.6). Both units now leave
 out the request loaded at that edge. The ``test=stale`` run of the
 testbench drives both cases and failed on the RTL before the change.
-Releases 2.0 (run flow-19), 2.1 (run flow-20) and 2.2 (run flow-23) are
-made on this RTL.
+Releases 2.0 (run flow-19), 2.1 (run flow-20) and 2.2 (runs flow-23 and
+flow-24) are made on this RTL.

@@ -270,7 +270,7 @@ cases add about 800 cycles to each run that drains and 5,400 cycles to
 branches. ``signoff run --only mutants`` passes its bars with one survivor,
 mutant 90 (section 3.4), and one mutant replaced as equivalent.
 
-In the full sign-off runs of release runs flow-11, flow-13, flow-14, flow-15, flow-17, flow-19, flow-20 and flow-23 the bench, coverage (99.5%
+In the full sign-off runs of release runs flow-11, flow-13, flow-14, flow-15, flow-17, flow-19, flow-20, flow-23 and flow-24 the bench, coverage (99.5%
 of lines, 99.4% of branches) and mutant checks pass again: 30 of 30 mutants
 drawn over the whole RTL are caught, and 19 of 20 of the control draw, the
 survivor being mutant 90. The gate-level runs of the bench on the

@@ -136,7 +136,7 @@ Clocks           core skew 73.8 / 60.7 / 54.7 ps (SS / TT / FF), port
 Size             52.05% as placement starts, 55.8% final, SLVT 9.1% (7,389 of
                  80,964 cells)
 Floorplan        die 220.320 x 146.880 um, 1.5000 to 1; 52.05% as placement
-                 starts; all 26 items pass
+                 starts; all 25 items pass
 DRC rule         V7.M7.EN.1 flat on the whole GDS: 0 markers
 Bad cases        every check's bad case caught
 ================ ==============================================================

@@ -78,6 +78,12 @@ flow-23  1b6f71e   groute       +17.5    0          -28.2   0        \-    80664
 flow-23  1b6f71e   route        -29.9    \-         -0.3    0        0     \-     \-
 flow-23  1b6f71e   eco          -25.2    \-         +7.2    0        0     \-     \-
 flow-23  1b6f71e   final        +26.7    0          +10.0   0        0     80964  55.8 %
+flow-24  b853005   place        +36.2    0          -7.5    0.19     \-    71566  51.7 %
+flow-24  b853005   cts          -12.7    -115       -11.4   \-       \-    80381  55.6 %
+flow-24  b853005   groute       +17.5    0          -28.2   0        \-    80664  55.7 %
+flow-24  b853005   route        -29.9    \-         -0.3    0        0     \-     \-
+flow-24  b853005   eco          -25.2    \-         +7.2    0        0     \-     \-
+flow-24  b853005   final        +26.7    0          +10.0   0        0     80964  55.8 %
 ======== ========= ============ ======== ========== ======= ======== ===== ====== =======
 
 Runs flow-01 to flow-03 used RTL from the working tree on top of commit
@@ -241,3 +247,13 @@ the clock-trunk rule included; the hand-off's netlist read-back misses by
 1.437 ps of hold at SS, since the hand-off SDC's reference register for
 the port budgets is chosen otherwise in OpenSTA's ``sta``. The hand-off
 mended at c958f23 passes every read-back on the run's build.
+
+Run flow-24 is the release run of release 2.2 (flow-24.rst): one
+``make signoff FLOW_THREADS=14`` from a clean clone of b853005 with an
+empty build, whose hand-off SDCs name the memory masters to the SDC
+helper's clock arrival procedure (c958f23). Every stage gives flow-23's
+result, the final netlist the same file, and its sign-off run reads OPEN
+on the DRC item that ``signoff/pending`` lists with flow-23's figures.
+Every project check passes and every read-back of the hand-off passes, the
+netlist's hold at SS equal to sign-off's (18.405 ps), so ``make signoff``
+exits 0.

@@ -9,23 +9,16 @@ to the depth test in coverage order. It is one flat block in ASAP7 with 13
 SRAM macros, clocked at 875 MHz (`clk`) with a 400 MHz AHB-Lite port
 (`hclk`).
 
-This is release 2.2 of the block, made by run flow-23: one
-`make signoff FLOW_THREADS=14` from a clean checkout of commit 1b6f71e with
-an empty build. It is not signed off. `signoff run` passes 27 checks and
-fails one item, rule V7.M7.EN.1 of the DRC deck, whose 14 markers are an
-artifact of the deck's windows (below) and stand as a `tool:` row in
-`signoff/pending`, which `signoff run --only drc` reads as open.
-Every project check on the layout passes, the product's clock-trunk rule
-included. Every view of the hand-off is built and read back, and in the
-release run one read-back missed: the hand-off netlist, timed in
-OpenSTA's `sta` with the hand-off SDC, read hold at SS 1.437 ps below
-sign-off's (16.968 against 18.405 ps), since the SDC's reference register
-for the port budgets was chosen otherwise in `sta` (below), and
-`make signoff` exited 2 on it. The hand-off is mended in this checkout
-(commit c958f23), and `make handoff` on run flow-23's build then passes
-every read-back; until a release run makes it in one `make signoff`,
-the miss stands in `signoff/pending`. Earlier releases are superseded
-(`runs/runs.rst`).
+This is release 2.2 of the block, made by run flow-24: one
+`make signoff FLOW_THREADS=14` from a clean checkout of commit b853005 with
+an empty build, whose layout equals that of run flow-23. It is not signed
+off. `signoff run` passes 27 checks and fails one item, rule V7.M7.EN.1 of
+the DRC deck, whose 14 markers are an artifact of the deck's windows
+(below) and stand as a `tool:` row in `signoff/pending`, which
+`signoff run` reads as open (SIGNOFF OPEN). Every project check on the
+layout passes, the product's clock-trunk rule included, and every view of
+the hand-off is built and read back, so `make signoff` exits 0. Earlier
+releases are superseded (`runs/runs.rst`).
 
 The flow in this checkout is release 2.2's. Against release 2.1 (run
 flow-20) it moves a split leaf's buffer to the centre of the registers it
@@ -36,17 +29,20 @@ router stops on pins without access or ends with 1 to 100 markers,
 routes again in a new session the database with the wires round them
 taken out, up to five sessions; and global routing and the ECO rounds put
 M3 to M5 keep-outs beside each run of three or more unused memory pins
-(`runs/flow-23.rst`, section 1).
+(`runs/flow-23.rst`, section 1). Its hand-off SDCs name the four memory
+masters to the clock arrival procedure of the machine's `sdc.tcl` (below).
 
 ![Routed layout of release 2.2](doc/images/zts_routed.png)
 
-The picture is the routed layout of run flow-23, drawn by `make images`.
+The picture is the routed layout of run flow-23, drawn by `make images`,
+which is also run flow-24's: the two runs' final netlists are the same
+file, their GDS differ only in dates, and every stage's report is equal.
 The placed design of the same run, with the flops coloured by unit, is
 `doc/images/zts_placed.png`.
 
 ## Targets and results
 
-The table gives each target against the figure of release run flow-23.
+The table gives each target against the figure of release run flow-24.
 Timing through the macros rests on their typical-only views and is an
 estimate.
 
@@ -73,7 +69,7 @@ estimate.
 | Static IR drop | at most 2% per rail | 0.84% VDD, 0.79% VSS | `signoff run` |
 | Power at 875 MHz, workload | reported | 81.47 mW | `signoff run` |
 | Scan | full scan, shift at 100 MHz | 9 chains, 12,375 flops, 0 wrong bits | `make scan-shift` |
-| Hand-off views | each read back against the block | abstract and Liberty SS/TT/FF pass; **netlist: hold at SS 16.968 ps against sign-off's 18.405 ps in the release run, 1.437 ps beyond the 1.0 ps tolerance (miss)**; 18.405 ps with the mended hand-off (c958f23) on the same build | `make handoff` |
+| Hand-off views | each read back against the block | abstract, netlist (both modes) and Liberty SS/TT/FF pass; netlist hold at SS 18.405 ps, equal to sign-off's | `make handoff` |
 
 The worst setup path is `u_hazard.state[2]` into `u_hazard.scan_dirty`
 (+26.7 ps at SS), and the worst hold path a scan hop between two dirty
@@ -86,8 +82,9 @@ top or bottom cut it keeps has no M7 beyond it. The same rule of the kit's
 deck, run flat on the whole final GDS (`make check-drc-rule`, in
 `make flow-checks` from commit 945b151), finds 0 markers, and fails
 on a layout made of such a cut-out (`tests/cases/drc_rule_bad.py`).
-`signoff` 1.6d read the same 14 markers in the sign-off runs of flow-20
-and flow-23, and again when run with `--only drc` on release 2.0's layout.
+`signoff` 1.6d read the same 14 markers in the sign-off runs of flow-20,
+flow-23 and flow-24, and again when run with `--only drc` on release 2.0's
+layout.
 
 The product's clock-trunk rule (trunks on M6 and M7 only, apart from the
 via stack at each pin) is met by routing the trunks first, alone, with M2
@@ -99,29 +96,26 @@ open only where the stray's own stack metal stood; the ECO rounds make
 such passes for the trunks they touch, and the passes go on while a
 trunk is without its wire. The tree stage moves a split leaf's buffer to
 the centre of the registers it keeps, so that the trunks into such
-buffers do not all climb over one column of them. In flow-23 the route
-stage left no trunk below M6 after seven passes, and the ECO rounds'
-passes none after three and one (`runs/flow-23.rst`, section 2);
+buffers do not all climb over one column of them. In flow-23 and flow-24
+the route stage left no trunk below M6 after seven passes, and the ECO
+rounds' passes none after three and one (`runs/flow-23.rst`, section 2);
 release 2.1 missed the rule on one trunk (`runs/flow-20.rst`, section 3).
 
 The hand-off SDC is the project's SDC, whose port budgets count from a
 reference register that `at_mean_arrival` of the machine's `sdc.tcl`
-chooses nearest the mean clock arrival. That procedure leaves the memories
-out, but finds them only through an OpenROAD database. The netlist
-read-back times the hand-off netlist in OpenSTA's `sta`, where the
-memories' clock pins are averaged too, and it chose for `clk` at SS a
-register whose clock arrives 1.4 ps earlier than that of sign-off's
-choice, so the hold of `scan_in[4]` into `u_bank3.e5_words[86]` reads
-1.437 ps less (`runs/flow-23.rst`, section 6). From commit c958f23 the
-hand-off SDCs name the four memory masters to the procedure when no
-OpenROAD database is loaded (`scripts/handoff_manifest.py`), so that
-`sta` chooses sign-off's register.
+chooses nearest the mean clock arrival, with the memories left out. That
+procedure finds the memories only through an OpenROAD database, so the
+hand-off SDCs name the four memory masters to it when no such database is
+loaded (`scripts/handoff_manifest.py`), and the netlist read-back in
+OpenSTA's `sta` then chooses sign-off's register. Without them, `sta`
+read hold at SS 1.437 ps below sign-off's in run flow-23
+(`runs/flow-23.rst`, section 6).
 
 The RTL is frozen at commit c1ec103 and changed once since, at commit
 91c7036, so that a completion one cycle ahead of its request is dropped
 and counted as stale (the Casablanca-ZTS specification, section 12). The
 runs that made the figures are in `runs/`, with the release run in
-`runs/flow-23.rst`. The integration notes (`doc/integration.rst`) describe
+`runs/flow-24.rst`. The integration notes (`doc/integration.rst`) describe
 the hand-off.
 
 ## Building and testing
@@ -148,7 +142,7 @@ Other targets:
 | `make cts groute route eco eco2 finish` | Clock tree, routing (clock trunks first), two ECO rounds each on the sign-off extraction of the layout before it, fill and GDS |
 | `make flow-checks` | The project's own checks on the final layout: scan shift, rules, skew (on sign-off's extraction, `make final-parasitics`), size |
 | `make flow-checks-fails` | Each of those checks on its bad case |
-| `make signoff` | The whole flow from a clean build, the project's checks with their bad cases, `signoff run` in full and the hand-off; the release runs as `make signoff FLOW_THREADS=14` (about 4 hours on 15 cores in run flow-23) |
+| `make signoff` | The whole flow from a clean build, the project's checks with their bad cases, `signoff run` in full and the hand-off; the release runs as `make signoff FLOW_THREADS=14` (3 hours 17 minutes on 15 cores in run flow-24) |
 | `make handoff` | The hand-off views from the final layout into `build/handoff`, each read back |
 | `make check-drc-rule` | DRC rule V7.M7.EN.1 of the kit's deck, flat on the whole final GDS (in `make flow-checks`) |
 | `make handoff-check-fails` | Each read-back of the hand-off run on its bad input |
