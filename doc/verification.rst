@@ -160,6 +160,10 @@ Run                              Covers                                         
                                                                                 some acknowledged as cleared, with the lines
                                                                                 cached or replaced; metadata holds; refills
                                                                                 acknowledged behind an older write-back);
+                                                                                a tile acknowledged as cleared while its
+                                                                                second miss waits in the allocation queue,
+                                                                                at its head and behind another miss
+                                                                                (section 3.1);
                                                                                 acknowledgements at -8 to 7 cycles from a miss
                                                                                 in the same metadata macro, whose first sector
                                                                                 must be on ``l2_req`` in cycle 8 (Casablanca-ZTS
@@ -208,8 +212,8 @@ The prefetch enable is observed at the ports: four pinned ways stall the
 lookups behind a fifth tile of their set, and only a running prefetch
 fetches the lines of the records queued behind it.
 
-3.1 Every tracker entry and the flush probe
--------------------------------------------
+3.1 Every tracker entry, the flush probe and the cleared acknowledgement
+------------------------------------------------------------------------
 
 The every-entry phase runs on a drained block, with tiles on a surface that
 no other traffic uses. It first puts held fills on entries 0 to 45.
@@ -257,6 +261,39 @@ every line fetched again, fills use                                             
 the formats written after it
 ====================================== ========================== ================================================ ====================================================
 
+The cleared-acknowledgement case of ``test=hazards`` runs in two variants,
+each after a core reset on a fresh region. Tile T, of format 0 in L2, is
+looked up, written with the clear value and retired dirty. Three pinned
+tiles fill the rest of its set, and a fourth tile V evicts T. T's
+write-back is taken and its acknowledgement is held. T is then missed again
+with ``l2_wb_ready`` held low, so its format can only come from the
+acknowledgement, which reports format 0. In variant 0, V is dirty, and T's
+miss is the head of the allocation queue, waiting for V's write-back. In
+variant 1, V is clean, and T's miss is the second entry of the queue. It
+comes behind a miss on tile X of the same record, whose own dirty victim
+waits for its write-back. The acknowledgement is released once the victim's
+write-back is on ``l2_wb``. The case checks at the ports that the
+acknowledgement arrives while that write-back is still offered and not
+taken, with no token given; otherwise it reports that it was not reached.
+After ``l2_wb_ready`` is released, no sector of T may be requested, and T's
+token must carry the clear bit, which the reference model checks.
+
+The case was run on the RTL of commit a548f20 (unchanged since), and on
+three copies of that RTL, each with a fault made in a copy outside the
+repository. The table below gives the results.
+
+====================================== ========================== ================================================ ====================================================
+Check                                  Runs                       Result                                           Fault that makes it fail
+====================================== ========================== ================================================ ====================================================
+No sector requested for a tile whose   ``test=hazards``           Pass                                             ``snoop_known[k] = 1'b1`` removed from the
+write-back acknowledgement reports                                                                                 acknowledgement branch of the allocation queue's
+format 0 while its second miss waits                                                                               snoop in ``zts_hazard``: both variants fail, with
+in the allocation queue, at its head                                                                               sector 0 of T requested for a format 0 tile; the
+and behind another miss                                                                                            other eleven runs pass. With the flag left unset
+                                                                                                                   for entry 0 only, variant 0 alone fails; for entry
+                                                                                                                   1 only, variant 1 alone fails
+====================================== ========================== ================================================ ====================================================
+
 3.2 Results
 -----------
 
@@ -269,6 +306,14 @@ cases add about 800 cycles to each run that drains and 5,400 cycles to
 --only bench,coverage`` passes, with coverage of 99.5% of lines and 99.4% of
 branches. ``signoff run --only mutants`` passes its bars with one survivor,
 mutant 90 (section 3.4), and one mutant replaced as equivalent.
+
+With the cleared-acknowledgement case, on the RTL of commit a548f20, every
+run of ``make bench`` passes, the twelve taking 9.2 s, and ``test=hazards``
+ends at cycle 46,394 where it ended at 45,073 before. ``signoff run --only
+lock,design,bench,coverage,mutants`` (``make ci-function``) passes: the
+bench's 16 items, coverage of 99.474% of lines and 99.406% of branches, 30
+of 30 mutants over the whole RTL and 19 of 20 of the control draw, the
+survivor being mutant 90.
 
 In the full sign-off runs of release runs flow-11, flow-13, flow-14, flow-15, flow-17, flow-19, flow-20, flow-23 and flow-24 the bench, coverage (99.5%
 of lines, 99.4% of branches) and mutant checks pass again: 30 of 30 mutants
@@ -384,7 +429,12 @@ directed case reproduced the stop, so only the random runs cover it.
 
 Mutant 90 (tracker entry 38's own write-back hold stuck at 1) cannot be
 caught at the ports (section 3.4). An acknowledgement that arrives in the
-cycle of the entry's allocation is not tried.
+cycle of the entry's allocation is not tried, nor one that reports a
+cleared tile in the cycle in which the tile's miss enters the allocation
+queue or moves to its head. That the second miss of variant 1 of the
+cleared-acknowledgement case is in the queue when the acknowledgement
+arrives is not seen at the ports; the runs with the flag left unset for one
+entry only (section 3.1) show that it is, on this RTL.
 
 The every-entry phase places its held fills on entries 0 to 45 through the
 specification's choice of the lowest free entry. With another choice the

@@ -1345,6 +1345,91 @@ module zts_tb;
     end
   endtask
 
+  // An acknowledgement that reports a tile as cleared, met by the tile's
+  // second miss while that miss waits in the allocation queue. Tile T is
+  // written with the clear value, evicted dirty and missed again while the
+  // acknowledgement of its write-back is held, so that its format comes
+  // from the acknowledgement (format 0). In variant 0 the miss is the head
+  // of the queue and waits for the write-back of its own dirty victim; in
+  // variant 1 it is the second entry, behind a miss on tile X of the same
+  // record that waits for the write-back of its dirty victim. The
+  // acknowledgement is released while that victim's write-back is offered
+  // and not taken. T must then end as a cleared tile: no sector of T is
+  // requested, and its token carries the clear bit.
+  task automatic case_cleared_acknowledgement();
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [31:0] origin;
+      logic [31:0] tile;
+      logic [31:0] other;
+      logic [31:0] victor;
+      logic [31:0] blocker;
+      logic [31:0] pinned[3];
+      logic [31:0] pinned_other[3];
+      longint      taken;
+      longint      want;
+      int          area;
+      string       where;
+      where = $sformatf("cleared acknowledgement variant %0d", variant);
+      core_reset(core_reset_cycles);
+      quiet_models();
+      area    = fresh_region();
+      origin  = set_tile(0, 100 + variant, 1, area);
+      other   = record_tile(origin, 0);
+      tile    = record_tile(origin, 1);
+      victor  = set_tile(1, 100 + variant, 6, area);
+      blocker = set_tile(0, 100 + variant, 6, area);
+      reference.set_format(tile, 0);
+      reference.set_format(other, 1);
+      reference.set_format(victor, 1);
+      reference.set_format(blocker, 1);
+
+      // T resident, written with the clear value
+      reference.clear_percent = 100;
+      lookup_tile(tile, 400, where);
+      reference.clear_percent = 0;
+      surround(tile, pinned);
+      wait_settled(1000, where);
+
+      // V evicts T; T's write-back is taken and its acknowledgement held.
+      // V is left dirty in variant 0 and clean in variant 1.
+      reference.dirty_percent = (variant == 0) ? 100 : 0;
+      u_l2.hold_ack(tile);
+      send_tile(victor);
+      `ZTS_WAIT(u_l2.held_acks(tile) != 0, 2000, {where, " write-back of T taken"})
+      cycles(60);
+      reference.dirty_percent = 100;
+      if (variant == 1) begin
+        // X's set holds a dirty unpinned line and three pinned ones.
+        lookup_tile(blocker, 400, where);
+        surround(blocker, pinned_other);
+      end
+
+      // T missed again with the write-back port held
+      u_l2.wb_ready_hold = 1;
+      cycles(2);
+      taken = u_l2.writebacks_taken;
+      want  = u_dt.taken + 1;
+      if (variant == 0) send_tile(tile);
+      else u_rast.send(origin, 4'b0011);
+      `ZTS_WAIT(l2_wb_valid, 2000, {where, " write-back of the victim"})
+      cycles(20);
+      u_l2.release_ack(tile, reference.cycle);
+      `ZTS_WAIT(!reference.writeback_pending(tile), 200, {where, " acknowledgement of T"})
+      cycles(10);
+      if (!l2_wb_valid || u_l2.writebacks_taken != taken || u_dt.taken >= want)
+        reference.fail($sformatf("%s: the acknowledgement did not arrive while the victim's write-back waited; the case is not reached",
+                                 where));
+      u_l2.wb_ready_hold = 0;
+      wait_tokens(want, 2000, where);
+      wait_settled(2000, where);
+      if (u_l2.first_request_cycle.exists(tile))
+        reference.fail($sformatf("%s: sector of tile %h requested after its acknowledgement reported it cleared", where, tile));
+      release_all(pinned);
+      if (variant == 1) release_all(pinned_other);
+      wait_quiet(2000, where);
+    end
+  endtask
+
   // Second review, case 4: a miss whose line nobody is fetching.
   task automatic case_unstarted_fetch();
     logic [31:0] tiles[9];
@@ -1713,6 +1798,7 @@ module zts_tb;
     case_same_set();
     case_cleared();
     case_writeback_holds();
+    case_cleared_acknowledgement();
     case_unstarted_fetch();
     case_fetch_phases();
     case_held_entries();
